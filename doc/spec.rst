@@ -1,0 +1,205 @@
+Echo engine specification
+=========================
+
+The echo engine is the echo-processing block of a four-channel APD lidar
+receiver chip in IHP SG13G2. Each channel delivers two 10-bit ADC samples
+per cycle at 137.5 MHz (275 MS/s). A channel partition removes the
+baseline, filters, detects and times echoes, and keeps up to four echo
+records and their waveform windows per shot. The top level configures the
+channels from an in-band command stream, merges their records onto one
+64-bit output stream, and holds the memory BIST controller and the scan
+stitching. Ports, registers and word formats are given in the interface
+document; this document defines the function and the implementation plan.
+
+Levels
+------
+
+=====================  ===============  =========  ===============================
+Level                  Module           Instances  Estimate (placed cells)
+=====================  ===============  =========  ===============================
+Top                    ``echo_engine``  1          12,500 of its own
+Channel partition      ``echo_channel`` 4          16,000
+=====================  ===============  =========  ===============================
+
+The partition is hardened once and placed four times as ``u_channel0`` to
+``u_channel3``.
+
+Shots
+-----
+
+A shot starts with the sample word taken together with ``adc_shot`` high,
+which is word 0 of the shot. A shot has 687 words (samples 0 to 1373). It
+ends after word 686, or earlier at the word before the next ``adc_shot``.
+Words that arrive when no shot is active feed the filters but are not
+searched for echoes. Each partition counts shots in an 8-bit shot number,
+0 for the first shot after reset, incremented at every shot start unless a
+shot-number packet has set the number of the next shot.
+
+The shot marker travels with the samples through every pipeline stage of
+the partition. Each unit changes its configuration when the marker reaches
+it, so every sample is processed with the configuration of its own shot,
+including the walk-table half that corrects its echoes.
+
+Signal processing
+-----------------
+
+The definitions below are exact: the reference model and the RTL give the
+same bits. Division by a power of two is a floor (an arithmetic right
+shift), and all values are two's complement integers. x[n] is the n-th
+sample of a channel's stream since reset.
+
+Baseline tracker
+~~~~~~~~~~~~~~~~
+
+The ambient level A and the undershoot level U are unsigned fixed-point
+states with 16 fraction bits (A, U < 2^26). Both reset to 0. With k the
+filter's shift, each update of a state S by an input v is written in
+look-ahead form for the two samples of a word, so that the loop holds a
+single add::
+
+    one(S)      = S - (S >> k)
+    two(S)      = S - (S >> (k - 1)) + (S >> 2k)
+    term1(v)    = v << (16 - k)
+    term0(v)    = (v << (16 - k)) - (v << (16 - 2k))
+
+For a word with inputs v0 (earlier) and v1 (later), and per-sample update
+enables e0 and e1, the next state is:
+
+====  ====  =================================
+e0    e1    next S
+====  ====  =================================
+1     1     two(S) + term0(v0) + term1(v1)
+1     0     one(S) + term1(v0)
+0     1     one(S) + term1(v1)
+0     0     S
+====  ====  =================================
+
+Ambient: k = ``ambient_shift``, v = x. A sample is frozen (its enable is 0)
+if it equals 1023 or if fewer than ``holdoff`` samples have passed since
+the last sample equal to 1023: with H the hold counter, for each sample in
+order, a full-scale sample sets H = ``holdoff`` and is frozen; any other
+sample is frozen if H > 0, and then H = H - 1. H resets to 0. The first
+word taken after reset sets A = x[2w+1] << 16 instead of an update.
+
+Undershoot: k = ``undershoot_shift``, v = ``undershoot_level`` when the
+sample equals 1023 and 0 otherwise, both enables always 1.
+
+Both samples of word w are corrected with the states left after word w-1::
+
+    y[n] = x[n] - (A >> 16) + (U >> 16)
+
+y is 12-bit signed and never saturates, since x and both integer parts lie
+in 0 to 1023.
+
+Matched filter
+~~~~~~~~~~~~~~
+
+With TAPS taps (even, 6 to 12; 8 in this design) and coefficients
+h[i] = ``coeff_i`` for i < TAPS/2, mirrored as h[TAPS-1-i] = h[i]::
+
+    f[n] = (sum over i = 0 to TAPS-1 of h[i] * y[n-i]) >> 6
+
+y[m] for m < 0 is 0. f is 16-bit signed and never saturates.
+
+CFAR detector
+~~~~~~~~~~~~~
+
+Around each cell under test n, two guard cells on each side are skipped and
+eight reference cells are summed on each side::
+
+    lead[n] = f[n-10] + ... + f[n-3]
+    lag[n]  = f[n+3] + ... + f[n+10]
+    N[n]    = (lead[n] + lag[n]) >> 4             (16-bit signed)
+    T[n]    = ((N[n] * cfar_scale) >> 4) + cfar_offset
+    g[n]    = f[n] - T[n]
+    d[n]    = g[n] > 0
+
+f[m] for m < 0 is 0. The windows run across shot boundaries on the
+continuous stream.
+
+Echoes
+~~~~~~
+
+An echo is a maximal run of samples s to e of one shot with d = 1. A run
+that reaches the shot's last sample ends there, and a run that holds the
+shot's sample 0 starts there. Echoes are numbered 0 to 3 in the order of
+their first sample; further echoes of the shot set the channel's lost bit
+in the header and give no record and no window.
+
+Edge times are in sixteenths of a sample, counted from sample 0 of the
+shot::
+
+    lead  = 16 (s - 1) + (16 * -g[s-1]) / (g[s] - g[s-1])    if s > 0, else 0
+    trail = 16 e + (16 * g[e]) / (g[e] - g[e+1])             if e is not the last sample, else 16 e
+    width = min(trail - lead, 4095)
+
+The divisions are floors of non-negative values, so each fraction lies in 0
+to 15. g[s-1] and g[e+1] are taken on the continuous stream.
+
+The peak is the largest f[n] for n in s to e. The echo is clipped if any
+x[m] = 1023 for m in s-TAPS+1 to e.
+
+Walk correction
+~~~~~~~~~~~~~~~
+
+Each walk-table word holds two 15-bit signed corrections in sixteenths of a
+sample: the width curve in bits 14:0 and the peak curve in bits 29:15. The
+index is::
+
+    clipped:    min(width >> 4, 127)
+    unclipped:  min(max(peak, 0) >> peak_shift, 127)
+
+The clipped echo takes the width-curve entry, the unclipped one the
+peak-curve entry, from the active half of the channel's table. With no
+active table the correction is 0. The reported time is
+(lead - correction) modulo 2^16.
+
+Windows
+~~~~~~~
+
+When ``window_enable`` is 1 and a ring bank was free at the shot start,
+each recorded echo gets a window of sample words ws-4 to ws+11, where
+ws = s >> 1. Words outside 0 to 686 of the shot are absent and read as 0.
+A sample word of the shot is written to the ring at most once, so
+overlapping windows share words; the shot's bank holds the union of its
+windows, at most 64 words.
+
+Timing and latency
+------------------
+
+=====================================================  ======  =============
+Figure                                                 Limit   Plan
+=====================================================  ======  =============
+Clock period (slow corner, 1.08 V, 125 C, 5% OCV)      7.272   7.272 ns
+Echo latency, last sample to last record word out      32      27 cycles
+Shot drain, last sample word to ``echo_last`` out      200     175 cycles
+BIST run, ``bist_start`` to ``bist_done``              11,999  5,200 cycles
+Clock insertion across both levels                     5.1     4.3 ns
+Clock skew across both levels                          0.6     0.4 ns
+Static IR drop per rail, each level                    1.5%    --
+=====================================================  ======  =============
+
+The echo latency is counted from the edge that takes the word holding the
+first sample after the echo (sample e+1, or the shot's last sample for an
+echo that ends there) to the edge that accepts its record, with
+``echo_ready`` high and no other traffic. The budget:
+
+==================================================  ======
+Stage                                               Cycles
+==================================================  ======
+ADC input register                                  1
+Baseline tracker                                    3
+Matched filter (2 of group delay, 3 of pipeline)    5
+CFAR lag (2 guard, 8 lagging cells) and compare     6
+Edge interpolation, overlapped with the table read  4
+Walk correction                                     2
+Record builder and partition output register        2
+Merger                                              2
+Framer and output register                          2
+Total                                               27
+==================================================  ======
+
+The shot drain is counted from the edge that takes word 686 of a shot to
+the edge that accepts the word with ``echo_last``. The last window closes
+about 27 cycles after the shot ends, the header follows, and at most 128
+window words and 16 records of the next shot leave at one word per cycle.
