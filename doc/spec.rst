@@ -203,3 +203,83 @@ The shot drain is counted from the edge that takes word 686 of a shot to
 the edge that accepts the word with ``echo_last``. The last window closes
 about 27 cycles after the shot ends, the header follows, and at most 128
 window words and 16 records of the next shot leave at one word per cycle.
+
+Clocking and reset
+------------------
+
+There is one clock, ``clk``, with no asynchronous clock. The modes are:
+
+======  ==========  =============  ===========  ================================================
+Mode    Period      ``test_mode``  ``scan_en``  What runs
+======  ==========  =============  ===========  ================================================
+func    7.272 ns    0              0            The echo pipeline and the output stream
+shift   40 ns       1              1            Every scan chain shifts
+bist    7.272 ns    0              0            The BIST controller, with the functional logic
+                                                held in reset
+======  ==========  =============  ===========  ================================================
+
+Timing closes at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns
+of setup uncertainty, and hold closes at the fast corner with 50 ps.
+
+The clock enters at the north centre of the die. A trunk runs east to west
+just north of the partitions, with a tap to each partition's clock pin on
+its north edge. The insertion delay from ``clk`` to every flop and SRAM
+clock pin is limited to 5.1 ns across both levels, with 0.6 ns of skew. The
+plan gives at most 2.3 ns to each partition's clock pin and at most 2.0 ns
+inside the partition, which leaves 0.8 ns, and a flat skew under 0.4 ns.
+
+``rst_n`` is synchronized by two flops at the top. The synchronized reset
+goes through two pipe registers to each partition and to the top's own
+logic, so every flop leaves reset in the same cycle. At every reset root,
+after the last pipe stage, a mux selects ``rst_n`` while ``test_mode`` is 1,
+so shifted data never reaches a reset. The BIST controller holds the
+functional logic of the top and of every partition in reset while it runs.
+Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
+``scan_en``, on the register banks that load rarely (configuration, BIST
+collars, record slots).
+
+Memories
+--------
+
+===============  ====================================  =============  ==============================================
+SRAM             Macro                                 Size (um)      Use
+===============  ====================================  =============  ==============================================
+Walk table (4)   ``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.6 x 118.8  Two curves of 128 entries in one word, active
+                                                                      and standby halves
+Window ring (4)  ``RM_IHPSG13_2P_256x32_c2_bm_bist``   702.8 x 137.0  Four shot banks of 64 words, written on port A,
+                                                                      read by the top on port B
+Record buffer    ``RM_IHPSG13_1P_256x64_c2_bm_bist``   784.5 x 118.8  Record and summary queue while the stream is
+                                                                      busy or stalled
+Window buffer    ``RM_IHPSG13_1P_256x64_c2_bm_bist``   784.5 x 118.8  Window words that a stalled stream leaves
+                                                                      behind, two shots deep
+===============  ====================================  =============  ==============================================
+
+Every SRAM sits behind a wrapper. Its functional pins connect straight to
+registers, with nothing between a pin and its register but buffers and the
+delay cells that hold repair needs. The macros want about 0.95 ns of hold
+on address and data at the slow corner, so about 250 delay cells per
+partition are counted in its size. ``A_DLY`` and ``B_DLY`` are tied to 1.
+Read data leave a macro 5.1 to 5.4 ns after the clock at the slow corner,
+so each ``DOUT`` bit feeds one flop placed within about 30 um of its pin.
+The BIST ports are driven by collar registers, and the BIST compare reads
+the functional read-data registers.
+
+Memory BIST
+-----------
+
+The controller runs March C- (ascending w0; ascending r0, w1; ascending r1,
+w0; descending r0, w1; descending r1, w0; ascending r0), ten operations a
+word, on port A of all ten SRAMs at once (2,560 cycles), then on port B of
+the four window rings (2,560 cycles). With pipeline fill between elements
+the run takes under 5,200 cycles, against the limit of 11,999. Its commands
+reach each partition through two top register stages, and the collar adds
+a third, so the long top wires run register to register at speed.
+
+Scan
+----
+
+Every flop is a scan flop, the SRAM-boundary registers included. Each
+partition has six chains and the top four, none over 1,000 flops, stitched
+by location. The top wires each partition chain to its own ``scan_in`` and
+``scan_out`` pins on the west edge. No chain ends on a synchronizer's first
+stage.

@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the design work
+started, by working concrete cases through it. Each fault below was shown
+with a failing case, and the plan was fixed. The last column names the
+test or run that covers the case. A case marked open has no covering test
+or run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Four echoes per channel close their windows in the last 48 cycles of
+       a shot. Writing 128 window words into the single-port window buffer
+       and reading them back takes 256 port cycles, so the last word leaves
+       208 to 276 cycles after the shot end, against the limit of 200.
+     - Serious
+     - While ``echo_ready`` is high, window words go from the rings' port B
+       straight to the framer, two channels read in parallel. The window
+       buffer only holds words that a stalled stream leaves behind.
+     - Bench run ``workload`` (four echoes per channel in the last 64
+       cycles of a shot, drain figure held to 200 cycles)
+   * - R2
+     - Two echoes 16 samples apart share 8 words of their windows. With a
+       slot per window the shared words need two writes in one cycle on
+       port A, so 8 words of one window are lost.
+     - Serious
+     - Each sample word is written once into the shot's bank, which holds
+       the union of the shot's windows. Each record carries its window's
+       start address, and the reader fetches each window on port B.
+     - Bench run ``windows`` (echoes 8 and 16 samples apart, checked word
+       for word)
+   * - R3
+     - A table load at one word a cycle meets an echo's table read in the
+       same cycle. The configuration bus has no ready, so either the write
+       or the correction is lost, and a long load mixes old and new curves.
+     - Serious
+     - Active and standby halves that swap at a shot start after a
+       complete table packet. The corrector's read wins, one deferred write
+       is held, and the decoder sends table words at most every second
+       cycle.
+     - Bench run ``table``
+   * - R4
+     - In shift mode only the synchronizer is bypassed, so a 0 shifted into
+       the last reset pipe stage resets a partition and clears its chains.
+     - Serious
+     - The ``test_mode`` mux sits after the last pipe stage at every reset
+       root.
+     - Scan shift simulation with 0 in every reset pipe register (open:
+       lands with the first full pass)
+   * - R5
+     - ``rst_n`` falls just before a clock edge during a walk-table write.
+       The enable register clears inside the macro's setup window and the
+       word becomes undefined, and the table is not reset.
+     - Serious
+     - Registers that drive SRAM enables take the reset synchronously. The
+       table keeps its contents through a reset.
+     - Bench run ``reset`` (reset during a table load, then a table check)
+   * - R6
+     - In BIST, capture still writes windows through port A during the
+       port-B phase, so a good macro fails, and the framer sends March data
+       as windows.
+     - Serious
+     - The functional logic is held in reset while BIST runs, with the
+       controller and collars outside that reset. Every BIST enable stays
+       at 1 for the whole run.
+     - Bench run ``bist`` (ADC traffic and commands throughout, no fail,
+       no stream output)
+   * - R7
+     - With ``echo_ready`` low the rings fill after about six shots, and
+       capture overwrites a bank being read. When the stall ends, a
+       bypassing record overtakes one written to the record buffer.
+     - Serious
+     - A channel captures a shot's windows only if a bank is free at the
+       shot start, and the header flags the drop. Records bypass the buffer
+       only while it is empty.
+     - Bench run ``stall`` (ten-shot stall against the model's drop rules)
+   * - R8
+     - Ambient 100 counts, a clipped echo of 10 samples, a 30-count echo 32
+       samples later. The baseline rises 35 counts during the clip and
+       hides the weak echo from CFAR.
+     - Serious
+     - The ambient update is frozen at full scale and for a configurable
+       hold-off after it. The freeze select is inside the loop and in its
+       timing plan.
+     - Bench run ``clipped``
+   * - R9
+     - A packet writes two coefficients before and two after a shot start,
+       and the shot gets half of each set.
+     - Minor
+     - Writes are staged, the last word commits, and the working set is
+       copied at the first shot start after the commit, through the same
+       number of stages to every partition.
+     - Bench run ``config``
+   * - R10
+     - The macros need about 0.95 ns of hold on address and data at the
+       slow corner, so about 1,100 SRAM input nets need delay cells, which
+       a strict functional-path rule would reject.
+     - Minor
+     - Buffers and delay cells may sit between a register and an SRAM pin.
+       The functional-path script rejects any other cell there.
+     - Functional-path netlist script and hold at both corners (open:
+       lands with the first full pass)
+   * - R11
+     - The 256x64 macros have supply pins only on vertical Metal4 strips
+       and the TopMetal1 straps are vertical too, so no strap crosses them.
+     - Minor
+     - A Metal5 macro grid over the top's SRAMs, joined to TopMetal1.
+     - Grid and macro checks of the top's sign-off run (open: lands with
+       the first full pass)
+   * - S1
+     - Packet 2 changes only a CFAR threshold and commits after a table
+       load. If every commit swapped the halves, the never-written half
+       would correct every echo.
+     - Serious
+     - The halves swap only after a complete 128-word table packet for
+       that channel. A register packet or a truncated table never swaps.
+     - Bench runs ``table`` and ``config``
+   * - S2
+     - Packet A has committed and waits for the shot start. Packet B is
+       half written when the shot starts, and the copy takes a mix of A and
+       B.
+     - Serious
+     - The first word of a new packet suspends every pending commit. Both
+       packets take effect together after the later commit.
+     - Bench run ``config``
+   * - S3
+     - An echo ends at the last word of shot N. New configuration and
+       table halves switch at the start of shot N+1 while the echo is
+       still in the pipeline, so it is filtered, detected and corrected
+       with mixed settings.
+     - Serious
+     - The shot marker travels with the samples, and each unit switches
+       its settings when the marker reaches it. Table words are held off
+       for 32 cycles after a shot start.
+     - Bench run ``boundary``
+   * - S4
+     - An echo at word 686 of shot N and one at word 3 of shot N+1 both
+       need words 0 to 7 of shot N+1, in two banks, but each word is
+       written once.
+     - Serious
+     - Windows hold only samples of their own shot. Samples outside it are
+       sent as 0 and flagged absent.
+     - Bench run ``windows``
+   * - S5
+     - Records carry only the channel, so records of shot N+1 that leave
+       before header N are assigned to shot N by the host.
+     - Serious
+     - Every record and header carries an 8-bit shot number, assigned in
+       the partition from the shot marker.
+     - Bench runs ``boundary`` and ``stall``

@@ -1,0 +1,56 @@
+# Channel partition sign-off configuration
+include = "signoff/echo_channel.limits.toml"
+design = "designs/echo_channel.json"
+patience = 3
+
+[files]
+synth = "build/flow/echo_channel/synth.v"
+odb = "build/flow/echo_channel/final.odb"
+gds = "build/flow/echo_channel/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/echo_channel/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/echo_channel/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/echo_channel/bist.sdc"]
+
+# Port budgets of the partition, derived from the top's in the specification, Partition port budgets
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# Scan chains are stitched by the flow after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# The reset is asserted asynchronously and released through the top's synchronizer and pipe
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "asynchronous assertion, release synchronized at the top"
+
+# In test mode the reset comes straight from the pin
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the reset pin drives the resets directly while test_mode is 1"

@@ -1,0 +1,57 @@
+# Echo engine top-level sign-off configuration
+include = "signoff/echo_engine.limits.toml"
+design = "designs/echo_engine.json"
+patience = 4
+
+[files]
+synth = "build/flow/echo_engine/synth.v"
+odb = "build/flow/echo_engine/final.odb"
+gds = "build/flow/echo_engine/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "echo_channel"
+lef = "build/flow/echo_channel/views/echo_channel.lef"
+gds = "build/flow/echo_channel/final.gds"
+lib = { slow = "build/flow/echo_channel/views/echo_channel_slow.lib", typical = "build/flow/echo_channel/views/echo_channel_typ.lib", fast = "build/flow/echo_channel/views/echo_channel_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/echo_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/echo_engine/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/echo_engine/bist.sdc"]
+
+# Scan chains are stitched by the flow after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# The reset pin is synchronized at the top
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "asynchronous assertion, release through the reset synchronizer"
+
+# In test mode the reset comes straight from the pin
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the reset pin drives the resets directly while test_mode is 1"
