@@ -130,11 +130,12 @@ Edge times are in sixteenths of a sample, counted from sample 0 of the
 shot::
 
     lead  = 16 (s - 1) + (16 * -g[s-1]) / (g[s] - g[s-1])    if s > 0, else 0
-    trail = 16 e + (16 * g[e]) / (g[e] - g[e+1])             if e is not the last sample, else 16 e
+    trail = 16 e + min((16 * g[e]) / (g[e] - g[e+1]), 15)    if e is not the last sample, else 16 e
     width = min(trail - lead, 4095)
 
-The divisions are floors of non-negative values, so each fraction lies in 0
-to 15. g[s-1] and g[e+1] are taken on the continuous stream.
+The divisions are floors of non-negative values. The leading fraction lies
+in 0 to 15. The trailing one reaches 16 only when g[e+1] is exactly 0, and
+is then held at 15, so both fit in four bits. g[s-1] and g[e+1] are taken on the continuous stream.
 
 The peak is the largest f[n] for n in s to e. The echo is clipped if any
 x[m] = 1023 for m in s-TAPS+1 to e.
