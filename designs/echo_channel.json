@@ -4,7 +4,9 @@
     "rtl/common/reset_root.sv",
     "rtl/common/clock_gate.sv",
     "rtl/channel/sample_input.sv",
+    "rtl/channel/lookahead_filter.sv",
     "rtl/channel/baseline_tracker.sv",
+    "rtl/channel/carry_save_tree.sv",
     "rtl/channel/matched_filter.sv",
     "rtl/channel/cfar_detector.sv",
     "rtl/channel/clip_timer.sv",
@@ -18,8 +20,18 @@
     "rtl/channel/echo_channel.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 7.272, "target_ns": 7.272}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.272,
+      "target_ns": 7.272
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "echo_engine_tb",
     "instance": "dut.u_channel0",
@@ -30,19 +42,40 @@
       "rtl/top/output_framer.sv",
       "rtl/top/window_reader.sv",
       "rtl/top/bist_controller.sv",
+      "rtl/top/buffer_sram.sv",
+      "rtl/top/buffer_fifo.sv",
+      "rtl/top/channel_boundary.sv",
       "rtl/top/echo_engine.sv",
       "tb/echo_engine_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/echo_model.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/echo_channel/config.tcl", "sdc": ["constraints/echo_channel/func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/echo_channel/config.tcl",
+    "sdc": [
+      "constraints/echo_channel/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
