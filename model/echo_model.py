@@ -3,7 +3,7 @@
 from dataclasses import dataclass, field
 
 WORDS_PER_SHOT = 687
-TAPS = 8
+TAPS = 6
 FULL_SCALE = 1023
 TABLE_ENTRIES = 128
 RING_BANKS = 4

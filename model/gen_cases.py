@@ -378,7 +378,7 @@ def windows():
     run = new_run(400 + 6 * SHOT + 420, seed=6)
     rng = random.Random(106)
     reset(run, 0)
-    narrow = [("coeff_0", 0), ("coeff_1", 0), ("coeff_2", 16), ("coeff_3", 48), ("cfar_scale", 16)]
+    narrow = [("coeff_0", 0), ("coeff_1", 16), ("coeff_2", 48), ("cfar_scale", 16)]
     offer(run, register_packet(4, narrow), RESET_EDGES)
     starts = mark_shots(run, 400, 6)
     for number, start in enumerate(starts):
@@ -569,7 +569,7 @@ def boundary():
     def before(shot):
         return starts[shot] - 200
 
-    offer(run, register_packet(4, [("cfar_offset", 200), ("coeff_3", 40)]), before(2))
+    offer(run, register_packet(4, [("cfar_offset", 200), ("coeff_2", 40)]), before(2))
     offer(run, table_packet(4, walk_table(41)), starts[2] + 40)
     offer(run, register_packet(4, [("peak_shift", 5), ("cfar_scale", 20)]), before(4))
     offer(run, [shot_number_command(128)], before(4))

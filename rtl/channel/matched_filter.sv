@@ -1,7 +1,7 @@
 // Matched filter
 
 module matched_filter #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -39,7 +39,7 @@ def test_hold_off_and_first_word():
 def test_matched_filter_impulse():
     config = settings()
     filtered = model.matched_filter([64] + [0] * 9, [config] * 5)
-    assert filtered == [8, 16, 24, 32, 32, 24, 16, 8, 0, 0]
+    assert filtered == [8, 16, 24, 24, 16, 8, 0, 0, 0, 0]
     assert model.matched_filter([-1, 0], [config]) == [-1, -1]
 
 
@@ -80,7 +80,8 @@ def test_runs_cut_by_shot_edges():
 
 def test_clipped_span():
     samples = [100] * 30
-    samples[3] = 1023
+    samples[5] = 1023
+    # with six taps an output reaches five samples back
     for start, clipped in ((10, 1), (11, 0)):
         margin = [-1] * 30
         margin[start:13] = [1] * (13 - start)
