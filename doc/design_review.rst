@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before the design work
 started, by working concrete cases through it. Each fault below was shown
 with a failing case, and the plan was fixed. The last column names the
 test or run that covers the case. A case marked open has no covering test
-or run yet.
+or run yet. Cases R1 to R11 came from the first review. Cases S1 to S5
+came from a second reading of the plan, and each was settled in the
+specification and the reference model before the RTL was written.
 
 .. list-table::
    :header-rows: 1

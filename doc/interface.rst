@@ -119,9 +119,16 @@ walk-table halves of a channel swap only when a complete table packet for
 that channel has committed since the last swap. A register packet never
 swaps a table.
 
+A control word accepted at edge k suspends the commits for shots whose
+``adc_shot`` is taken at edge k+3 or later. For shots at edges k+1 and k+2
+the order is free.
+
 The decoder accepts table data words at most every second cycle, lowering
 ``cmd_ready`` in between, and accepts none in the first 32 cycles after a
-shot start. Other words are accepted one per cycle.
+shot start. It also lowers ``cmd_ready`` for one cycle after a shot-number
+word and after the last word of a register packet, because each of these
+takes two operations on the partitions' configuration bus. Other words are
+accepted one per cycle.
 
 Faulty input:
 
@@ -129,11 +136,14 @@ Faulty input:
   packet with N = 0, is dropped and counted as a command error.
 * A data word outside a packet is dropped and counted.
 * A control word that arrives before a packet's last data word ends that
-  packet unfinished: it is counted as an error and does not commit. Its
+  packet unfinished: it is counted as an error and does not commit. If
+  that control word is faulty too, it counts as a second error, and it
+  suspends nothing. Its
   register writes already in the staging registers stay there and take
   effect with the next commit. Its table words stay in the standby half,
   which does not swap until a complete table packet commits.
-* A register write to an unused address is ignored and not counted.
+* A register write to an unused address, or to ``shot_number`` inside a
+  register packet, is ignored and not counted.
 
 The command error count is reported in each shot header. The shot-number
 packet loads the shot counter of every channel and follows the same commit
@@ -152,8 +162,8 @@ Address  Name                 Bits   Reset  Description
 0x01     ``undershoot_shift`` 3:0    4      k of the undershoot filter, 1 to 8, as above
 0x02     ``undershoot_level`` 9:0    0      Undershoot filter input while the sample is at full scale
 0x03     ``holdoff``          7:0    16     Samples after the last full-scale sample with the ambient frozen
-0x04+i   ``coeff_i``          7:0    see    Matched-filter coefficient h[i], signed, i = 0 to TAPS/2-1;
-                                            reset values 8, 16, 24, 32 for i = 0 to 3
+0x04+i   ``coeff_i``          7:0    see    Matched-filter coefficient h[i], signed, i = 0 to TAPS/2-1 (0 to 2);
+                                            reset values 8, 16, 24
 0x10     ``cfar_scale``       7:0    48     Threshold factor, unsigned, in sixteenths
 0x11     ``cfar_offset``      15:0   256    Threshold offset, signed
 0x12     ``peak_shift``       3:0    4      Right shift of the peak for the peak-curve index
@@ -196,8 +206,8 @@ Bits     Field           Description
 53:42    records         Records of channel c in bits 3c+44 to 3c+42 (0 to 4)
 41:38    dropped         Bit c: channel c had no free ring bank, so it has no windows
 37:34    lost            Bit c: channel c detected more than four echoes
-33:26    overflow        Records dropped at a full record buffer since the last header,
-                         saturated at 255
+33:26    overflow        Records dropped since the last header, at a full record buffer or
+                         at a partition's full record queue, saturated at 255
 25:18    errors          Command errors since the last header, saturated at 255
 17:10    words           Window words that follow this header (8 per window)
 9:0      --              0
@@ -249,6 +259,14 @@ channel with no free bank of its four captures no windows for that shot,
 sets its dropped bit in the header, and its records of that shot carry
 window = 0.
 
+A channel takes a ring bank at every shot start when one is free, also
+while ``window_enable`` is 0, and the top releases a bank that holds no
+windows as soon as the shot's summary arrives. The merger holds each
+channel's stream after its summary until the summaries of all four
+channels for that shot have arrived, so no record of shot n+1 leaves
+before header n. When 64 shots are waiting, the header of a further shot
+is dropped and its banks are released unread.
+
 Memory BIST
 -----------
 
@@ -262,7 +280,7 @@ differed from the expected data. Both stay until the next start. The
 functional logic leaves reset when the run ends; the SRAM contents are then
 undefined, and every walk table must be reloaded. The run takes 5,200
 cycles at most from the edge that takes ``bist_start`` to the rise of
-``bist_done``.
+``bist_done`` (the specification's limit is 11,999).
 
 Channel partition ports
 -----------------------
@@ -339,11 +357,16 @@ Bits     Field           Description
 67       dropped         No free ring bank at the shot start
 66       lost            More than four echoes
 65:64    bank            Ring bank of the shot's windows
-63:0     --              0
+63:56    overflow        Records dropped at the partition's full record queue since the
+                         last summary
+55:0     --              0
 =======  ==============  ===============================================================
 
 The record words carry the window descriptors, so the top collects them for
 the shot's window drain.
+
+A ring word holds the earlier corrected sample in bits 11:0, the later
+one in bits 23:12, and 0 in bits 31:24.
 
 Window ring reads. The word addressed by ``win_read`` and ``win_addr``
 driven after edge t is on ``win_data`` after edge t+3. ``win_release`` high

@@ -94,7 +94,8 @@ in 0 to 1023.
 Matched filter
 ~~~~~~~~~~~~~~
 
-With TAPS taps (even, 6 to 12; 8 in this design) and coefficients
+With TAPS taps (even, 6 to 12; 6 in this design, the count that brings the
+partition nearest its estimate) and coefficients
 h[i] = ``coeff_i`` for i < TAPS/2, mirrored as h[TAPS-1-i] = h[i]::
 
     f[n] = (sum over i = 0 to TAPS-1 of h[i] * y[n-i]) >> 6
@@ -264,6 +265,12 @@ Read data leave a macro 5.1 to 5.4 ns after the clock at the slow corner,
 so each ``DOUT`` bit feeds one flop placed within about 30 um of its pin.
 The BIST ports are driven by collar registers, and the BIST compare reads
 the functional read-data registers.
+
+The walk corrector's table read always wins the port. A table write that
+meets a read waits in a two-entry holding queue, because up to four echo
+reads can come back to back. The decoder's pacing (one table word every
+second cycle, none in the 32 cycles after a shot start) keeps the queue
+from overflowing.
 
 Memory BIST
 -----------
