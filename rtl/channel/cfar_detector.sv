@@ -52,6 +52,8 @@ module cfar_detector (
   logic signed [15:0] late [LATE_HISTORY];
   marker_t            marker [LAG_WORDS+1];
   marker_t            marker_in;
+  marker_t            marker_settings;
+  marker_t            marker_out;
 
   logic signed [19:0] early_delta;
   logic signed [19:0] late_delta;
@@ -103,10 +105,12 @@ module cfar_detector (
   // It holds 15 - 16 * offset, the sign extension missing from every row and the one of every negative digit.
   function automatic logic [LEVEL_WIDTH-1:0] constant_of(input logic [7:0] scale_value, input logic [15:0] offset_value);
     logic [LEVEL_WIDTH-1:0] total;
+    digit_t code;
     total = LEVEL_WIDTH'(15) - (LEVEL_WIDTH'(signed'(offset_value)) << 4) - (LEVEL_WIDTH'(1) << 19);
     for (int j = 0; j < DIGITS; j++) begin
+      code  = negative_digit(scale_value, j);
       total = total - (LEVEL_WIDTH'(1) << (ROW_WIDTH - 1 + 2 * j));
-      total = total + (LEVEL_WIDTH'(negative_digit(scale_value, j)[3:2] != 2'b00) << (2 * j));
+      total = total + (LEVEL_WIDTH'(code[3:2] != 2'b00) << (2 * j));
     end
     return total;
   endfunction
@@ -151,7 +155,12 @@ module cfar_detector (
     end
   end
 
-  assign marker_in = '{clip0: f_clip0, clip1: f_clip1, start: f_start, active: f_active, last: f_last, word: f_word};
+  assign marker_in.clip0  = f_clip0;
+  assign marker_in.clip1  = f_clip1;
+  assign marker_in.start  = f_start;
+  assign marker_in.active = f_active;
+  assign marker_in.last   = f_last;
+  assign marker_in.word   = f_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,6 +200,9 @@ module cfar_detector (
     end
   end
 
+  assign marker_settings = marker[LAG_WORDS-1];
+  assign marker_out      = marker[LAG_WORDS];
+
   // Keep the threshold settings of the shot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,7 +210,7 @@ module cfar_detector (
         digit[j] <= negative_digit(8'd48, j);
       end
       constant <= constant_of(8'd48, 16'd256);
-    end else if (marker[LAG_WORDS-1].start) begin
+    end else if (marker_settings.start) begin
       for (int j = 0; j < DIGITS; j++) begin
         digit[j] <= negative_digit(cfar_scale, j);
       end
@@ -276,12 +288,12 @@ module cfar_detector (
       det_g1     <= late_level[25:4];
       det_d0     <= !early_level[25] && !early_zero;
       det_d1     <= !late_level[25] && !late_zero;
-      det_clip0  <= marker[LAG_WORDS].clip0;
-      det_clip1  <= marker[LAG_WORDS].clip1;
-      det_start  <= marker[LAG_WORDS].start;
-      det_active <= marker[LAG_WORDS].active;
-      det_last   <= marker[LAG_WORDS].last;
-      det_word   <= marker[LAG_WORDS].word;
+      det_clip0  <= marker_out.clip0;
+      det_clip1  <= marker_out.clip1;
+      det_start  <= marker_out.start;
+      det_active <= marker_out.active;
+      det_last   <= marker_out.last;
+      det_word   <= marker_out.word;
     end
   end
 

@@ -98,11 +98,13 @@ module matched_filter #(
   // It adds the sign extension missing from every row and the one of every negative digit.
   function automatic logic [SUM_WIDTH-1:0] correction_of(input logic [PAIRS*8-1:0] values);
     logic [SUM_WIDTH-1:0] total;
+    digit_t code;
     total = '0;
     for (int i = 0; i < PAIRS; i++) begin
       for (int j = 0; j < DIGITS; j++) begin
+        code  = booth_digit(values[8*i +: 8], j);
         total = total - (SUM_WIDTH'(1) << (ROW_WIDTH - 1 + 2 * j));
-        total = total + (SUM_WIDTH'(booth_digit(values[8*i +: 8], j)[2]) << (2 * j));
+        total = total + (SUM_WIDTH'(code[2]) << (2 * j));
       end
     end
     return total;
