@@ -54,7 +54,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=bist",
+      "+test=config",
+      "+test=table",
+      "+test=windows",
+      "+test=stall",
+      "+test=reset",
+      "+test=clipped",
+      "+test=boundary",
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",
