@@ -32,9 +32,66 @@ sdc = ["constraints/echo_channel/bist.sdc"]
 
 # Port budgets of the partition, derived from the top's in the specification, Partition port budgets
 [[timing.port]]
-name = "*"
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+name = "adc_data*"
+input_ns = [0.0, 3.2]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# One top pin feeds the shot marker of all four partitions
+[[timing.port]]
+name = "adc_shot"
+input_ns = [0.0, 4.4]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 2.5]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "rec_*"
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "win_*"
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "bist_*"
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# Test pins come from the west edge of the die, up to 2 mm away
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 6.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
 driver = "sg13g2_buf_2"
 load_ff = 10
 

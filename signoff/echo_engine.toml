@@ -35,6 +35,17 @@ sdc = ["constraints/echo_engine/shift.sdc"]
 name = "bist"
 sdc = ["constraints/echo_engine/bist.sdc"]
 
+# Clock and reset pins, driven like the other north-edge pins
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 # Scan chains are stitched by the flow after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,87 @@
+# Channel partition flow settings
+
+# Design
+set top echo_channel
+set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set partitions {}
+set flow_sdc constraints/echo_channel/flow.sdc
+
+# Synthesis
+set synth_blackboxes {}
+set synth_keep_cells {sg13g2_slgcp_1 RM_IHPSG13_*}
+set synth_keep_registers {}
+set synth_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set clock_period_ps 7272
+# The area script maps for delay, and gives faster logic here than the speed script
+set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
+set abc_driver sg13g2_buf_4
+set abc_load 6.0
+
+# Floorplan
+set core_utilization 0.52
+set utilization_window {0.49 0.56}
+set utilization_ceiling 0.70
+set core_margin {7.68 7.56}
+# Macro rules: instance or master, core edge, side and orientation (R0 faces the pins south)
+set macro_rules {
+  RM_IHPSG13_2P_256x32_c2_bm_bist north east R0
+  RM_IHPSG13_1P_256x32_c2_bm_bist south west MX
+}
+set macro_stack_gap 0.0
+set halo_pin_side 20.0
+set halo_other_sides 5.0
+# Pin rules: port pattern, edge and part of its free stretches (any, low, high or centre), in the
+# order that the edge takes them; low is the west or south end
+set pin_rules {
+  clk north any
+  rst_n north any
+  cfg_* north any
+  rec_* north any
+  win_* north any
+  bist_* north any
+  adc_* south any
+  scan_* west any
+  test_* west any
+}
+set aligned_pins {}
+set pin_pitch_tracks 2
+# Longest stretch of edge for each pin of a group, in um
+set pin_spread 4.0
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set layer_adjustment 0.3
+
+# Power
+set grid_pin_layer TopMetal1
+set rail_width 0.44
+# Layer, width, pitch and offset of each strap set over the cells
+set core_straps {
+  TopMetal1 2.2 75.6 13.6
+}
+set core_connects {
+  Metal1 TopMetal1
+}
+set sram_strap_width 2.2
+set sram_strap_pitch 20.0
+set sram_strap_offset 5.0
+set sram_strap_upper TopMetal1
+
+# Placement
+set place_density 0.62
+set boundary_groups {}
+set scan_ports {0 1 2 3 4 5}
+set scan_max_length 1000
+set scan_no_end {}
+set cell_padding 1
+set port_buffer sg13g2_buf_2
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_16 sg13g2_inv_16}
+set setup_margin 0.0
+set max_utilization 75
+set repair_tns_percent 100
+
+# Report
+set image_width 800
+
+# Views
+set views_sdc constraints/echo_channel/func.sdc
+set reserved_layers {Metal1 Metal2 Metal3 Metal4 Metal5}

@@ -1,0 +1,98 @@
+# Echo engine top-level flow settings
+
+# Design
+set top echo_engine
+set macros {RM_IHPSG13_1P_256x64_c2_bm_bist}
+set partitions {echo_channel}
+set flow_sdc constraints/echo_engine/flow.sdc
+
+# Synthesis
+set synth_blackboxes {echo_channel}
+set synth_keep_cells {sg13g2_slgcp_1 RM_IHPSG13_* echo_channel}
+set synth_keep_registers {*u_boundary*}
+set synth_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set clock_period_ps 7272
+# The area script maps for delay, and gives faster logic here than the speed script
+set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
+set abc_driver sg13g2_buf_4
+set abc_load 6.0
+
+# Floorplan
+# The outline follows the row of partitions, so utilization is a result here, not a target
+set core_utilization 0.52
+set utilization_window {0.50 0.62}
+set utilization_ceiling 0.70
+set core_margin {7.68 7.56}
+set die_aspect 2.0
+set partition_gap 20.16
+set partition_south_gap 18.9
+# Macro rules: instance or master, core edge, side and orientation (R0 faces the pins south)
+set macro_rules {
+  *u_record_buffer* north centre R0
+  *u_window_buffer* north centre MX
+}
+# Room for the framer between the two buffers' pin edges
+set macro_stack_gap 120.0
+set halo_pin_side 20.0
+set halo_other_sides 5.0
+# Pin rules: port pattern, edge and part of its free stretches (any, low, high or centre), in the
+# order that the edge takes them; low is the west or south end
+set pin_rules {
+  clk north centre
+  rst_n north low
+  cmd_* north low
+  echo_* north high
+  scan_* west any
+  test_* west any
+  bist_* west any
+}
+# Ports placed right under the partition pins that they feed
+set aligned_pins {adc_*}
+set pin_pitch_tracks 2
+# Longest stretch of edge for each pin of a group, in um
+set pin_spread 4.0
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+set layer_adjustment 0.3
+
+# Power
+set grid_pin_layer TopMetal2
+set rail_width 0.44
+# Layer, width, pitch and offset of each strap set over the cells
+set core_straps {
+  TopMetal1 2.2 75.6 13.6
+  TopMetal2 2.2 75.6 13.6
+}
+set core_connects {
+  Metal1 TopMetal1
+  TopMetal1 TopMetal2
+}
+set sram_strap_width 2.2
+set sram_strap_pitch 20.0
+set sram_strap_offset 5.0
+set sram_strap_upper TopMetal1
+
+# Placement
+set place_density 0.55
+# Boundary logic of each partition, kept north of that partition's pins
+set boundary_groups {
+  u_boundary0.* u_channel0
+  u_boundary1.* u_channel1
+  u_boundary2.* u_channel2
+  u_boundary3.* u_channel3
+}
+set boundary_margin 40.0
+set boundary_depth 120.0
+set scan_ports {24 25 26 27}
+set scan_max_length 1000
+# End no chain on the reset synchronizer's first stage
+set scan_no_end {u_reset_sync.stage1_q*}
+set cell_padding 1
+set port_buffer sg13g2_buf_2
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_16 sg13g2_inv_16}
+set setup_margin 0.0
+set max_utilization 60
+set repair_tns_percent 100
+
+# Report
+set image_width 1200

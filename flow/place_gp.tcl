@@ -1,0 +1,70 @@
+# Global placement and scan stitching
+
+source flow/open.tcl
+open_database pdn.odb
+load_constraints
+set_dont_use $dont_use_cells
+
+# Spread the cells with timing and routability in view
+global_placement -density $place_density -timing_driven -routability_driven -pad_left $cell_padding -pad_right $cell_padding
+
+# Pull the top's boundary logic of each partition into a strip just north of that
+# partition's pins, keeping its spread, so that every net into a partition starts
+# next to it. The placer's regions can't be used here: with the partitions fixed
+# they diverge (GPL-0304).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach {pattern partition} $boundary_groups {
+  set inst [$block findInst $partition]
+  set box [$inst getBBox]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getBBox] yMax] != [$box yMax]} continue
+    lappend pins [[$iterm getBBox] xMin] [[$iterm getBBox] xMax]
+  }
+  set margin [expr {round($boundary_margin * $dbu)}]
+  set x1 [expr {max([$box xMin], [tcl::mathfunc::min {*}$pins] - $margin)}]
+  set x2 [expr {min([$box xMax], [tcl::mathfunc::max {*}$pins] + $margin)}]
+  set y1 [expr {[$box yMax] + round($halo_other_sides * $dbu)}]
+  set y2 [expr {$y1 + round($boundary_depth * $dbu)}]
+  set members {}
+  foreach cell [$block getInsts] {
+    if {[string match $pattern [$cell getName]]} {
+      lappend members $cell [lindex [$cell getLocation] 0] [lindex [$cell getLocation] 1]
+    }
+  }
+  set xs [lmap {cell x y} $members {set x}]
+  set ys [lmap {cell x y} $members {set y}]
+  set x_low [tcl::mathfunc::min {*}$xs]
+  set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_low)}]
+  set y_low [tcl::mathfunc::min {*}$ys]
+  set y_span [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y_low)}]
+  foreach {cell x y} $members {
+    $cell setLocation [expr {$x1 + round(double($x - $x_low) / $x_span * ($x2 - $x1 - [[$cell getMaster] getWidth]))}] \
+      [expr {$y1 + round(double($y - $y_low) / $y_span * ($y2 - $y1 - [[$cell getMaster] getHeight]))}]
+  }
+  puts [format "Moved %d cells of %s north of %s, %.1f to %.1f um" [expr {[llength $members] / 3}] $pattern $partition \
+    [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}]]
+}
+
+# Stitch the chains on the placed flops, then buffer every port
+source flow/scan_chains.tcl
+buffer_ports -buffer_cell $port_buffer
+
+# Legalize, so that the checks see the cells where they will stay
+detailed_placement
+estimate_parasitics -placement
+
+# Fail on any endpoint that the constraints leave untimed
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $build/reports/check_setup.txt
+set handle [open $build/reports/check_setup.txt]
+set findings [string trim [read $handle]]
+close $handle
+if {$findings ne ""} {
+  puts $findings
+  error "check_setup found unconstrained or unclocked timing"
+}
+report_worst_slack -max
+report_tns
+
+save_stage place_gp.odb
