@@ -18,6 +18,8 @@ module echo_engine_tb;
   localparam int LATENCY_LIMIT = 32;
   localparam int DRAIN_LIMIT = 200;
   localparam int BIST_LIMIT = 5200;
+  // March C- is ten operations on each of 256 words, on port A and then on port B
+  localparam int BIST_MINIMUM = 5120;
   localparam int RESET_EDGES = 4;
   localparam int LAST_SHOT_WORD = 686;
 
@@ -281,6 +283,7 @@ module echo_engine_tb;
   task automatic check_record(input logic [63:0] word);
     int channel;
     int index;
+    int next_header;
     channel = word[61:60];
     index = record_pointer[channel];
     while (index < record_lines && !(rec_file[index][67:64] == segment && rec_file[index][61:60] == channel))
@@ -291,6 +294,15 @@ module echo_engine_tb;
       fail(mismatch($sformatf("record %0d of channel %0d", records_received[channel], channel), rec_file[index][63:0], word));
     if (echo_last !== 1'b0)
       fail($sformatf("echo_last high with %s", describe(word)));
+
+    // Hold records of a shot behind the header of the shot before it
+    next_header = header_pointer;
+    while (next_header < header_lines && hdr_file[next_header][67:64] != segment)
+      next_header++;
+    if (next_header < header_lines
+        && records_received[channel] >= records_announced[channel] + hdr_file[next_header][3*channel+42 +: 3])
+      fail($sformatf("%s left before %s", describe(word), describe(hdr_file[next_header][63:0])));
+
     record_pointer[channel] = index + 1;
     records_received[channel]++;
     total_records++;
@@ -482,6 +494,9 @@ module echo_engine_tb;
           fail($sformatf("bist_fail: expected %03h, received %03h", expected_bist_fail, bist_fail));
         if (bist_cycles > BIST_LIMIT)
           fail($sformatf("BIST run of %0d cycles exceeds %0d", bist_cycles, BIST_LIMIT));
+        if (bist_cycles < BIST_MINIMUM)
+          fail($sformatf("BIST run of %0d cycles is shorter than the %0d operations of March C- on both ports",
+                         bist_cycles, BIST_MINIMUM));
         if (bist_only) begin
           $display("FIGURE bist_cycles %0d", bist_cycles);
           $display("test %s: bist_fail %03h as expected, run stopped after the BIST result", test_name, bist_fail);
