@@ -270,8 +270,9 @@ is dropped and its banks are released unread.
 Memory BIST
 -----------
 
-``bist_start`` high at a rising edge while the controller is idle starts a
-run; it is ignored while a run is in progress. During the run the
+``bist_start`` is registered at its pin. When it is high at edge s while
+the controller is idle and the engine is out of reset, a run starts; it is
+ignored while a run is in progress. From edge s+2 to the end of the run the
 functional logic is held in reset, so ``cmd_ready`` and ``echo_valid`` are
 low and samples are ignored. The run applies March C- to port A of all ten
 SRAMs in parallel, then to port B of the four window rings. When it ends,

@@ -20,6 +20,7 @@ module echo_engine_tb;
   localparam int BIST_LIMIT = 5200;
   // March C- is ten operations on each of 256 words, on port A and then on port B
   localparam int BIST_MINIMUM = 5120;
+  localparam int BIST_HOLD_EDGES = 2;
   localparam int RESET_EDGES = 4;
   localparam int LAST_SHOT_WORD = 686;
 
@@ -480,7 +481,7 @@ module echo_engine_tb;
 
     // BIST run and result
     if (bist_running) begin
-      if (cmd_ready !== 1'b0 || echo_valid !== 1'b0)
+      if (edge_index >= bist_start_edge + BIST_HOLD_EDGES && (cmd_ready !== 1'b0 || echo_valid !== 1'b0))
         fail($sformatf("cmd_ready %b and echo_valid %b during the BIST run", cmd_ready, echo_valid));
       if (bist_done === 1'b1) begin
         bist_running = 1'b0;

@@ -113,10 +113,13 @@ module channel_boundary (
         end
     end
 
+    // Leave out bits 3:0 of the record, which the partition holds at 0
     always_ff @(posedge clk) begin
-        core_rec_data <= rec_data;
+        core_rec_data[79:4] <= rec_data[79:4];
         core_win_data <= win_data;
     end
+
+    assign core_rec_data[3:0] = 4'd0;
 
     // Second stage of the BIST commands
     always_ff @(posedge clk or negedge control_rst_n) begin

@@ -25,6 +25,7 @@ module echo_engine (
     logic                       reset_pipe1_q;
     logic                       reset_pipe2_q;
     logic                       control_rst_n;
+    logic                       bist_start_q;
     logic                       func_rst_n;
     logic                       hold_stage2_q;
     logic                       hold_stage3_q;
@@ -235,10 +236,19 @@ module echo_engine (
         .window_bist_fail (window_bist_fail)
     );
 
+    // Register the BIST start at its pin, because the test pins keep only 3 ns of the period
+    always_ff @(posedge clk or negedge control_rst_n) begin
+        if (!control_rst_n) begin
+            bist_start_q <= 1'b0;
+        end else begin
+            bist_start_q <= bist_start;
+        end
+    end
+
     bist_controller u_bist_controller (
         .clk         (clk),
         .rst_n       (control_rst_n),
-        .bist_start  (bist_start),
+        .bist_start  (bist_start_q),
         .bist_en     (bist_en),
         .bist_port_b (bist_port_b),
         .bist_men    (bist_men),

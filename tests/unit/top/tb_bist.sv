@@ -53,11 +53,11 @@ module tb_bist;
             start_edge <= edge_index;
             running <= 1'b1;
         end
-        if (running && edge_index > start_edge && (cmd_ready || echo_valid)) begin
+        if (running && edge_index > start_edge + 1 && (cmd_ready || echo_valid)) begin
             $display("FAIL: cmd_ready or echo_valid high during the run, edge %0d", edge_index - start_edge);
             failures++;
         end
-        if (running && edge_index > start_edge + 3 && !bist_done && !(dut.u_channel0.hold_q && dut.u_channel3.hold_q)) begin
+        if (running && edge_index > start_edge + 4 && !bist_done && !(dut.u_channel0.hold_q && dut.u_channel3.hold_q)) begin
             $display("FAIL: partition not held during the run, edge %0d", edge_index - start_edge);
             failures++;
         end
