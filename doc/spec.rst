@@ -291,3 +291,69 @@ partition has six chains and the top four, none over 1,000 flops, stitched
 by location. The top wires each partition chain to its own ``scan_in`` and
 ``scan_out`` pins on the west edge. No chain ends on a synchronizer's first
 stage.
+
+Floorplan
+---------
+
+The sizes below are derived from the first synthesis and placement (run
+records "Channel partition, first placement" and "Top level, first
+placement").
+
+The partition's core is sized from its cell area at the starting
+utilization of 52%. Its 21,002 placeable cells (376,865 um2, after scan
+replacement) and two SRAMs (145,755 um2) give 522,620 um2, so a core of
+1002.72 x 1005.48 um at 51.8%, inside a die of 1018.08 x 1020.60 um. The
+window ring lies along the north edge with its pins facing south (R0), and
+the walk table along the south edge, flipped so that its pins face north
+(MX). Both are flush with the core edge, with a halo of 20 um on the pin
+side. The ADC pins use the rest of the south edge, and the configuration,
+record, window and BIST pins the rest of the north edge. The test pins are
+on the west edge.
+
+The top's die is 4148.16 x 2075.22 um, a ratio of 2.0 to 1. The four
+partitions stand in a row along the south edge in channel order from west
+to east, with plain channels of 20.16 um between them (limit 30 um), so
+each channel's ADC pins lie on the die's south edge right below its
+partition's pins. The record and window buffers are stacked at the north
+centre with their pin edges facing the framer, 120 um apart. The command
+and echo pins are on the north edge, and the test pins on the west edge of
+the north part. Each partition's boundary registers are placed in a strip
+just north of its pins.
+
+Partition port budgets
+----------------------
+
+Every partition port but the clock, reset and test ports is registered on
+both sides, next to its pin, so the budget of an internal port covers a
+register's clock-to-output, the top's wire and the clock skew between the
+levels. Budgets count from the mean clock arrival at the registers, with
+the period of 7.272 ns.
+
+=================================================  ==============================================  ==========
+Partition ports                                    Top side                                        Budget
+=================================================  ==============================================  ==========
+``adc_data``                                       2.9 ns outside, and the port buffer and up to   3.2 ns in
+                                                   30 um of wire from the die pin below (0.3 ns)
+``adc_shot``                                       2.9 ns outside, and one pin between channels 1  4.4 ns in
+                                                   and 2 feeding all four partitions (1.5 ns)
+``cfg_*``, ``rec_ready``, ``win_read``,            Register clock-to-output 0.5 ns, wire 1.6 ns,   2.5 ns in
+``win_addr``, ``win_release``, ``bist_*`` inputs   skew 0.4 ns
+``rec_valid``, ``rec_data``, ``win_data``,         Wire 1.6 ns, the top register's setup 0.5 ns,   2.5 ns out
+``bist_fail``                                      skew 0.4 ns
+``scan_in``, ``scan_en``, ``test_mode``,           4.0 ns at the die's west edge, and up to 2.0    6.0 ns
+``scan_out``                                       ns of wire across the die
+``rst_n``                                          The top's last reset pipe register and the      4.5 ns
+                                                   test-mode mux                                   (max delay)
+=================================================  ==============================================  ==========
+
+Size
+----
+
+At the first synthesis the matched filter's tap count was set to bring the
+partition nearest its estimate of 16,000 placed cells. With eight taps the
+partition synthesized to 22,254 cells, and six taps save about 1,200, so
+TAPS is 6. The partition then placed at 23,550 cells and the top at 24,828
+of its own, 119,028 for the engine, against the estimate of 76,500. The
+echo timer's two pipelined dividers and the delay lines of the filter and
+CFAR windows account for most of the difference. The locked ceilings of
+32,000 cells per partition and 25,000 at the top hold.
