@@ -41,6 +41,12 @@ step cases_current python3 model/gen_cases.py --check
 # Locked limits
 step lock signoff lock
 
+# Unit tests and the planted-fault BIST runs
+step unit_dsp bash tests/unit/dsp/run.sh
+step unit_channel bash tests/unit/channel/run.sh
+step unit_top bash tests/unit/top/run.sh
+step bist_fault bash tests/bist_fault/run.sh
+
 # Design, bench and mutants at both levels
 step signoff_channel signoff_step build/ci/channel signoff/echo_channel.toml --only lock,design,bench,mutants
 step signoff_engine signoff_step build/ci/engine signoff/echo_engine.toml --only lock,design,bench,mutants
