@@ -249,12 +249,18 @@ Backpressure and drops
 ----------------------
 
 ``echo_ready`` may stay low for any time. Records that cannot leave wait in
-the record buffer (256 words, shared with one summary entry per shot).
-When it is full, new records are dropped and counted in the next header's
-overflow field; headers are never dropped while fewer than 64 shots are
-waiting. Window words wait in the window buffer (256 words, two shots of
-16 windows). A channel's ring bank is released once its windows for that
-shot have been moved to the framer or the window buffer. At a shot start a
+the record buffer (256 words, shared with one summary entry per shot). A
+record is dropped when 192 words already wait there, which keeps 64 places
+for headers, so headers are never dropped while fewer than 64 shots are
+waiting. The word offered on ``echo_data`` and the one held behind it are
+not counted, so a stream that stalls while idle keeps its first 194 records
+and headers. Dropped records are counted in the overflow field of the next
+header to leave the record buffer, which after a stall is the first header
+queued behind those two words.
+
+Window words wait in the window buffer (256 words, two shots of 16
+windows). A channel's ring bank is released once its windows for that shot
+have been moved to the framer or the window buffer. At a shot start a
 channel with no free bank of its four captures no windows for that shot,
 sets its dropped bit in the header, and its records of that shot carry
 window = 0.
@@ -278,7 +284,11 @@ low and samples are ignored. The run applies March C- to port A of all ten
 SRAMs in parallel, then to port B of the four window rings. When it ends,
 ``bist_done`` rises and ``bist_fail`` shows, for each SRAM, whether any read
 differed from the expected data. Both stay until the next start. The
-functional logic leaves reset when the run ends; the SRAM contents are then
+functional logic leaves reset when the run ends. Counting the first edge at
+which ``bist_done`` is high as edge 0, edge 2 is the first edge at which
+``adc_data`` and ``adc_shot`` are taken, and ``cmd_ready`` is low through
+edge 2, so the first command word can move at edge 3. A shot whose
+``adc_shot`` came during the run is not searched. The SRAM contents are then
 undefined, and every walk table must be reloaded. The run takes 5,200
 cycles at most from the edge that takes ``bist_start`` to the rise of
 ``bist_done`` (the specification's limit is 11,999).

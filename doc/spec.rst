@@ -31,7 +31,10 @@ A shot starts with the sample word taken together with ``adc_shot`` high,
 which is word 0 of the shot. A shot has 687 words (samples 0 to 1373). It
 ends after word 686, or earlier at the word before the next ``adc_shot``.
 Words that arrive when no shot is active feed the filters but are not
-searched for echoes. Each partition counts shots in an 8-bit shot number,
+searched for echoes. A shot must last at least 16 words. The per-shot state
+of the partition is kept in two-entry tables indexed by the shot's parity,
+so a shot of 12 words or fewer can take the next shot's number in its
+header; the test cases keep every shot at 16 words or more. Each partition counts shots in an 8-bit shot number,
 0 for the first shot after reset, incremented at every shot start unless a
 shot-number packet has set the number of the next shot.
 

@@ -10,6 +10,10 @@ RING_BANKS = 4
 WINDOW_BUFFER_SHOTS = 2
 SHOT_WINDOWS = 16
 RECORD_BUFFER_WORDS = 256
+# Records are dropped once this many words wait in the record buffer, which
+# keeps 64 places for headers; the output register and its spare hold two more.
+RECORD_LIMIT = 192
+OUTPUT_SLOTS = 2
 CHANNELS = 4
 
 # Timing assumptions, in clock edges
@@ -31,6 +35,12 @@ HEADER_SAMPLE = (-8, 250)
 BANK_RELEASE = (8, 400)
 DRAIN_MARGIN = 300
 LONG_STALL = 64
+
+# A record or header reaches the framer within this span after the edge of its
+# last sample word; words of other channels closer than ORDER_MARGIN may merge
+# in either order.
+MERGE_LATENCY = (20, 40)
+ORDER_MARGIN = 8
 
 # Acceptance of command words: one a cycle, table data every second cycle,
 # with slack for a slower decoder.
@@ -597,17 +607,25 @@ def bank_plan(shots, stalls, window_counts, enables, ready):
                 if shot["end"] + HEADER_SAMPLE[0] <= edge <= shot["end"] + BANK_RELEASE[1]:
                     raise StimulusError("stall edge %d too close to the end of a shot" % edge)
 
-    # stalled output must fit the record buffer and drain before the next shot
+    # stalled output must drain before the next shot
     drains = {}
     for stall in stalls:
-        words = records = 0
+        words = 0
         for number, shot in enumerate(shots):
             if stall[0] - BANK_RELEASE[1] <= shot["end"] and shot["start"] < stall[1]:
                 words += 1 + sum(window_counts[number]) * 9
-                records += 1 + sum(window_counts[number])
-        if records > RECORD_BUFFER_WORDS - 16:
-            raise StimulusError("stall at edge %d may fill the record buffer" % stall[0])
         drains[stall] = words + DRAIN_MARGIN
+
+    # a shot without windows frees its banks at its summary, unless window jobs of
+    # other shots are held up by a stall ahead of it
+    for stall in stalls:
+        near = [number for number, shot in enumerate(shots)
+                if stall[0] - BANK_RELEASE[1] <= shot["end"]
+                and shot["start"] < stall[1] + drains[stall]]
+        flags = {enables[number][c] for number in near for c in range(CHANNELS)}
+        if len(flags) > 1:
+            raise StimulusError("windows disabled in some shots around the stall at edge %d"
+                                % stall[0])
 
     banks = []
     release = []
@@ -616,11 +634,10 @@ def bank_plan(shots, stalls, window_counts, enables, ready):
         row = []
         for channel in range(CHANNELS):
             if not enables[number][channel]:
-                if stalls:
-                    raise StimulusError("windows disabled in a run with long stalls")
                 row.append(None)
                 continue
             in_use = 0
+            unsure = []
             for older in range(number):
                 if banks[older][channel] is None or not banks[older][channel]:
                     continue
@@ -630,8 +647,12 @@ def bank_plan(shots, stalls, window_counts, enables, ready):
                 if low > shot["start"]:
                     in_use += 1
                     continue
+                unsure.append(older)
+            # a bank whose release may fall either side of the start matters only
+            # when it decides whether one of the four is free
+            if unsure and in_use < RING_BANKS <= in_use + len(unsure):
                 raise StimulusError("bank of shot %d may or may not be free at shot %d"
-                                    % (older, number))
+                                    % (unsure[0], number))
             row.append(in_use < RING_BANKS)
         banks.append(row)
 
@@ -731,7 +752,7 @@ def run_segment(stim, segment, commands, adc_from, final):
             raise StimulusError("the run ends before the last shot has drained")
 
     result = {"records": [], "headers": [], "windows": [], "latency": [], "echoes": [],
-              "shots": []}
+              "shots": [], "kept": [], "header_shots": []}
     for number, (shot, state) in enumerate(zip(shots, states)):
         first = 2 * shot["word"]
         header_counts = []
@@ -773,8 +794,67 @@ def run_segment(stim, segment, commands, adc_from, final):
             continue
         result["headers"].append(header_word(state["number"], header_counts, dropped, lost, 0,
                                              error_counts[number], len(window_group)))
+        result["kept"].append(list(header_counts))
+        result["header_shots"].append(number)
         result["windows"].append(window_group)
+    record_drops(result, shots, stalls)
     return result
+
+
+def record_drops(result, shots, stalls):
+    """Drop the records that a long stall leaves no room for in the record buffer."""
+    words = [(e["end_edge"], 0, e["channel"], index) for index, e in enumerate(result["echoes"])]
+    words += [(shots[number]["end"], 1, 0, index)
+              for index, number in enumerate(result["header_shots"])]
+    words.sort()
+    dropped = set()
+    for low, high in stalls:
+        held = [w for w in words if low - MERGE_LATENCY[0] < w[0] < high - MERGE_LATENCY[1]]
+        kept = 0
+        lost = []
+        first_header = None
+        for word in held:
+            if word[1] == 1:
+                if kept >= RECORD_BUFFER_WORDS + OUTPUT_SLOTS:
+                    raise StimulusError("stall at edge %d drops a header" % low)
+                if first_header is None and kept >= OUTPUT_SLOTS:
+                    first_header = word
+                kept += 1
+            elif kept < RECORD_LIMIT + OUTPUT_SLOTS:
+                kept += 1
+            else:
+                lost.append(word)
+        if not lost:
+            continue
+
+        # the words that decide the outcome must be clear of the stall's edges and each other
+        for word in words:
+            if low - MERGE_LATENCY[1] <= word[0] <= low - MERGE_LATENCY[0]:
+                raise StimulusError("a word may or may not leave before the stall at edge %d" % low)
+            if word[1] == 0 and high - MERGE_LATENCY[1] <= word[0] <= high + DRAIN_MARGIN:
+                raise StimulusError("a record meets the full record buffer after the stall at "
+                                    "edge %d" % low)
+            if word is not lost[0] and abs(word[0] - lost[0][0]) < ORDER_MARGIN:
+                raise StimulusError("the first record dropped in the stall at edge %d is not "
+                                    "certain" % low)
+        if any(word[1] == 1 for word in held[:OUTPUT_SLOTS]) or first_header is None:
+            raise StimulusError("the overflow count of the stall at edge %d has no header" % low)
+
+        # count the drops in the first header taken from the record buffer
+        header = first_header[3]
+        count = min(len(lost) + ((result["headers"][header] >> 26) & 0xFF), 255)
+        result["headers"][header] = (result["headers"][header] & ~(0xFF << 26)) | (count << 26)
+        for word in lost:
+            echo = result["echoes"][word[3]]
+            if echo["window"]:
+                raise StimulusError("a record with a window is dropped in the stall at edge %d"
+                                    % low)
+            echo["dropped"] = True
+            dropped.add(word[3])
+            header = result["header_shots"].index(echo["shot"])
+            result["kept"][header][echo["channel"]] -= 1
+    result["records"] = [word for index, word in enumerate(result["records"])
+                         if index not in dropped]
 
 
 def check_commands(schedule, segments, stim):

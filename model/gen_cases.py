@@ -257,12 +257,17 @@ def bist():
     for edge in range(start + 4200, start + 5700):
         run["quiet"][edge] = True
     offer(run, register_packet(4, [("cfar_offset", 220)] + SCALE_FOR_CLIPS), start + 64)
-    offer(run, [shot_number_command(77)], start + 64)
+
+    # start a shot late in the BIST run and put echoes in the words after the run ends
+    mark_shots(run, start + 4900, 1)
+    for channel in range(4):
+        echo(run, channel, start + 5400 + 20 * channel, 0, 600, 3)
 
     post = mark_shots(run, after, 3)
     for shot in post:
         scatter_echoes(run, shot, range(4), (2, 4), rng)
     offer(run, table_packet(4, walk_table(3)), post[0] + 40)
+    offer(run, [shot_number_command(77)], post[0] + 300)
     return run, {"flags": FLAG_BIST}
 
 
@@ -270,7 +275,7 @@ def check_bist(expected, info):
     results = expected["results"]
     assert len(results) == 2
     final = results[-1]
-    assert [s["number"] for s in final["shots"]] == [77, 78, 79]
+    assert [s["number"] for s in final["shots"]] == [0, 77, 78]
     assert all(e["correction"] == 0 for e in final["echoes"] if e["shot"] == 0)
     assert any(e["correction"] != 0 for e in final["echoes"] if e["shot"] == 1)
 
@@ -419,34 +424,62 @@ def check_windows(expected, info):
 
 
 def stall():
-    """echo_ready low across ten shot starts: ring drops, then the drain (R7)."""
-    stall_from = 400 + SHOT + 400
-    pause = 400 + 12 * SHOT
+    """echo_ready low across shot starts: ring drops, record-buffer overflow, the drain (R7)."""
+    stall_from = 400 + SHOT + 500
+    pause = 400 + 14 * SHOT
     stall_to = pause + 450
-    resume = stall_to + 2000
-    run = new_run(resume + 2 * SHOT + 420, seed=7)
+    resume = stall_to + 2600
+    quiet = resume + 2 * SHOT + 500
+    run = new_run(quiet + 7 * SHOT + 420, seed=7)
     rng = random.Random(107)
     reset(run, 0)
     offer(run, register_packet(4, SCALE_FOR_CLIPS), RESET_EDGES)
     offer(run, table_packet(4, walk_table(5)), RESET_EDGES)
-    starts = mark_shots(run, 400, 12) + mark_shots(run, resume, 2)
+    starts = mark_shots(run, 400, 14) + mark_shots(run, resume, 2)
     for start in starts:
         for channel in range(4):
             for k in range(4):
-                offset = 100 + 300 * k + pick(rng, 0, 40)
+                # keep the channels' records apart, so the first dropped one is certain
+                offset = 100 + 300 * k + 60 * channel + pick(rng, 0, 20)
                 if pick(rng, 1, 5) == 1:
                     clipped_echo(run, channel, start, offset, pick(rng, 4, 10))
                 else:
                     echo(run, channel, start, offset, pick(rng, 300, 800), pick(rng, 2, 4))
     for edge in range(stall_from, stall_to):
         run["ready"][edge] = 0
-    return run, {"flags": 0}
+
+    # take every other word through the spare output register while the resumed shots drain
+    for edge in range(starts[-2] + SHOT - 40, starts[-1] + SHOT + 400):
+        run["ready"][edge] = (edge - starts[-2]) % 2
+
+    # end a stall without windows shortly before a shot end, so the shot's last records
+    # queue behind a record buffer that drains at full rate
+    offer(run, register_packet(4, [("window_enable", 0)]), quiet - 200)
+    later = mark_shots(run, quiet, 7)
+    for start in later[:5]:
+        for channel in range(4):
+            for k in range(4):
+                echo(run, channel, start, 100 + 300 * k + pick(rng, 0, 40), 600, 2)
+    for channel in range(1, 4):
+        for k in range(4):
+            amplitude = 420 + 60 * k + 20 * channel
+            echo(run, channel, later[5], 1252 + 28 * k + 3 * channel, amplitude, 2)
+    for offset in (1320, 1345, 1372):
+        echo(run, 0, later[5], offset, 600, 2)
+    for edge in range(later[1] + 400, later[5] + SHOT - 40):
+        run["ready"][edge] = 0
+    return run, {"flags": 0, "late": len(starts) + 5}
 
 
 def check_stall(expected, info):
-    shots = expected["results"][-1]["shots"]
-    dropped = [s["dropped"] for s in shots]
-    assert dropped == [0] * 7 + [0xF] * 5 + [0, 0], dropped
+    result = expected["results"][-1]
+    dropped = [s["dropped"] for s in result["shots"]]
+    assert dropped == [0] * 7 + [0xF] * 7 + [0] * 9, dropped
+    lost = [e for e in result["echoes"] if e.get("dropped")]
+    assert lost and all(e["shot"] >= 12 for e in lost), len(lost)
+    assert (result["headers"][1] >> 26) & 0xFF == len(lost)
+    assert any(e["end"] == LAST for e in result["echoes"]
+               if e["shot"] == info["late"] and e["channel"] == 0)
 
 
 def words_before(run, words, edge, deadline):
@@ -517,15 +550,15 @@ def check_reset(expected, info):
 
 def clipped():
     """Weak echo behind a clipped return, and walk correction from both curves (R8)."""
-    run = new_run(400 + 5 * SHOT + 420, seed=9)
+    run = new_run(400 + 6 * SHOT + 420, seed=9)
     reset(run, 0)
     setup = [("ambient_shift", 8), ("holdoff", 24), ("undershoot_level", 60),
              ("undershoot_shift", 4), ("cfar_scale", 16), ("cfar_offset", 24)]
     offer(run, register_packet(4, setup), RESET_EDGES)
     offer(run, table_packet(4, walk_table(30)), RESET_EDGES)
     run["undershoot"] = [60, 60, 60, 60]
-    starts = mark_shots(run, 400, 5)
-    for number, start in enumerate(starts):
+    starts = mark_shots(run, 400, 6)
+    for number, start in enumerate(starts[:5]):
         for channel in range(4):
             # clipped return of 10 samples and a 30-count echo 32 samples after it
             clip = 200 + 40 * channel
@@ -534,11 +567,22 @@ def clipped():
             clipped_echo(run, channel, start, 600 + 30 * number, 4 + 3 * channel + number)
             echo(run, channel, start, 900 + 10 * channel, 120 + 60 * number + 30 * channel, 3)
     offer(run, register_packet(3, [("holdoff", 0)]), starts[2] + 300)
+
+    # saturate the width field with 300-sample clipped returns under a fixed threshold
+    offer(run, register_packet(4, [("cfar_scale", 0), ("ambient_shift", 6)]), starts[4] + 300)
+    for channel in range(4):
+        clipped_echo(run, channel, starts[5], 200 + 250 * channel, 300 + channel)
+
+    # reach full scale first in the later sample of a word
+    for channel in range(4):
+        echo(run, channel, starts[5], 60 + 40 * channel, 950, 2, 15)
     return run, {"flags": 0}
 
 
 def check_clipped(expected, info):
     echoes = expected["results"][-1]["echoes"]
+    wide = [e for e in echoes if e["shot"] == 5 and e["index"] == 1]
+    assert len(wide) == 4 and all(e["width"] == 4095 and e["clipped"] for e in wide), wide
     for number in range(2):
         for channel in range(4):
             clip = 200 + 40 * channel
@@ -565,6 +609,12 @@ def boundary():
         clipped_echo(run, (number + 3) % 4, start, 12, 5)
     for start in starts:
         scatter_echoes(run, start, range(4), (1, 2), rng, first=200, last=1100)
+
+    # place pulses before the first shot and after the last, where nothing is searched
+    idle = [starts[0] - 200, starts[-1] + SHOT + 120]
+    for edge in idle:
+        for channel in range(4):
+            echo(run, channel, edge, 5 * channel, 600, 3)
 
     def before(shot):
         return starts[shot] - 200
@@ -660,7 +710,9 @@ def case_files(stim, expected, info):
     records, headers, windows, latency = [], [], [], []
     for number, result in enumerate(expected["results"]):
         records += [(number << 64) | w for w in result["records"]]
-        headers += [(number << 64) | w for w in result["headers"]]
+        for word, kept in zip(result["headers"], result["kept"]):
+            counts = sum(count << (3 * channel) for channel, count in enumerate(kept))
+            headers.append((counts << 68) | (number << 64) | word)
         for group in result["windows"]:
             windows += [(number << 64) | w for w in group]
     if info.get("latency"):
@@ -687,7 +739,7 @@ def case_files(stim, expected, info):
         "ctl.hex": hex_lines(control, 1),
         "cmd.hex": hex_lines(commands, 24),
         "exp_rec.hex": hex_lines(records, 17),
-        "exp_hdr.hex": hex_lines(headers, 17),
+        "exp_hdr.hex": hex_lines(headers, 20),
         "exp_win.hex": hex_lines(windows, 17),
         "exp_lat.hex": hex_lines(latency, 16),
     }

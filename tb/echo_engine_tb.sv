@@ -21,6 +21,8 @@ module echo_engine_tb;
   // March C- is ten operations on each of 256 words, on port A and then on port B
   localparam int BIST_MINIMUM = 5120;
   localparam int BIST_HOLD_EDGES = 2;
+  // Edges after the first edge with bist_done high through which the functional logic stays in reset
+  localparam int BIST_RELEASE_EDGES = 2;
   localparam int RESET_EDGES = 4;
   localparam int LAST_SHOT_WORD = 686;
 
@@ -81,7 +83,7 @@ module echo_engine_tb;
   logic [4:0] ctl_file [0:MAX_EDGES-1];
   logic [96:0] cmd_file [0:MAX_COMMANDS-1];
   logic [68:0] rec_file [0:MAX_RECORDS-1];
-  logic [68:0] hdr_file [0:MAX_HEADERS-1];
+  logic [80:0] hdr_file [0:MAX_HEADERS-1];
   logic [68:0] win_file [0:MAX_WINDOWS-1];
   logic [64:0] lat_file [0:MAX_LATENCIES-1];
 
@@ -146,6 +148,7 @@ module echo_engine_tb;
   // BIST state
   bit bist_running;
   int bist_start_edge;
+  int bist_done_edge;
   bit bist_result_valid;
   logic [9:0] bist_result;
   int bist_runs;
@@ -232,7 +235,7 @@ module echo_engine_tb;
     `LOAD_CASE_FILE(ctl_file, "ctl.hex", edges, 4, MAX_EDGES)
     `LOAD_CASE_FILE(cmd_file, "cmd.hex", command_lines, 96, MAX_COMMANDS)
     `LOAD_CASE_FILE(rec_file, "exp_rec.hex", record_lines, 68, MAX_RECORDS)
-    `LOAD_CASE_FILE(hdr_file, "exp_hdr.hex", header_lines, 68, MAX_HEADERS)
+    `LOAD_CASE_FILE(hdr_file, "exp_hdr.hex", header_lines, 80, MAX_HEADERS)
     `LOAD_CASE_FILE(win_file, "exp_win.hex", window_lines, 68, MAX_WINDOWS)
     `LOAD_CASE_FILE(lat_file, "exp_lat.hex", latency_lines, 64, MAX_LATENCIES)
 
@@ -301,7 +304,7 @@ module echo_engine_tb;
     while (next_header < header_lines && hdr_file[next_header][67:64] != segment)
       next_header++;
     if (next_header < header_lines
-        && records_received[channel] >= records_announced[channel] + hdr_file[next_header][3*channel+42 +: 3])
+        && records_received[channel] >= records_announced[channel] + hdr_file[next_header][3*channel+68 +: 3])
       fail($sformatf("%s left before %s", describe(word), describe(hdr_file[next_header][63:0])));
 
     record_pointer[channel] = index + 1;
@@ -325,9 +328,9 @@ module echo_engine_tb;
       fail(mismatch($sformatf("header %0d of segment %0d", headers_in_segment, segment), hdr_file[index][63:0], word));
     header_pointer = index + 1;
 
-    // Require every record of this shot ahead of its header
+    // Require every record of this shot ahead of its header, less those dropped at a full record buffer
     for (int c = 0; c < 4; c++) begin
-      records_announced[c] += word[3*c+42 +: 3];
+      records_announced[c] += hdr_file[index][3*c+68 +: 3];
       if (records_received[c] < records_announced[c])
         fail($sformatf("%s left before record %0d of channel %0d", describe(word), records_received[c], c));
     end
@@ -489,7 +492,8 @@ module echo_engine_tb;
         bist_result = bist_fail;
         bist_cycles = edge_index - bist_start_edge;
         bist_runs++;
-        sample_start_edge = edge_index + RESET_EDGES;
+        bist_done_edge = edge_index;
+        sample_start_edge = edge_index + BIST_RELEASE_EDGES;
         $display("edge %0d: BIST done after %0d cycles, bist_fail %03h", edge_index, bist_cycles, bist_fail);
         if (bist_fail !== expected_bist_fail)
           fail($sformatf("bist_fail: expected %03h, received %03h", expected_bist_fail, bist_fail));
@@ -506,6 +510,9 @@ module echo_engine_tb;
         end
       end
     end else if (bist_result_valid) begin
+      if (edge_index - bist_done_edge <= BIST_RELEASE_EDGES && (cmd_ready !== 1'b0 || echo_valid !== 1'b0))
+        fail($sformatf("cmd_ready %b and echo_valid %b at edge %0d after bist_done rose", cmd_ready, echo_valid,
+                       edge_index - bist_done_edge));
       if (bist_done !== 1'b1 || bist_fail !== bist_result)
         fail($sformatf("bist_done %b bist_fail %03h changed after the run ended with bist_fail %03h", bist_done, bist_fail,
                        bist_result));
@@ -691,6 +698,7 @@ module echo_engine_tb;
     bist_cycles = 0;
     bist_running = 1'b0;
     bist_start_edge = 0;
+    bist_done_edge = 0;
     bist_result_valid = 1'b0;
     bist_result = 10'd0;
     bist_runs = 0;

@@ -119,6 +119,21 @@ def test_window_at_shot_start():
     assert words[7][0] == 0
 
 
+def test_record_buffer_overflow():
+    # one record every 10 edges from edge 1000, a header after every 16, in a stall from edge 990
+    echoes = [{"end_edge": 1000 + 10 * n, "channel": n % 4, "shot": n // 16, "window": 0}
+              for n in range(208)]
+    shots = [{"end": 1000 + 10 * (16 * n + 15) + 5} for n in range(13)]
+    result = {"echoes": echoes, "records": list(range(208)), "header_shots": list(range(13)),
+              "headers": [model.header_word(n, [4] * 4, 0, 0, 0, 0, 0) for n in range(13)],
+              "kept": [[4] * 4 for _ in range(13)]}
+    model.record_drops(result, shots, [(990, 4000)])
+    # 194 words are kept: 11 whole shots and 7 records of shot 11, so 25 records are dropped
+    assert len(result["records"]) == 183
+    assert [(result["headers"][n] >> 26) & 0xFF for n in range(13)] == [25] + [0] * 12
+    assert result["kept"][11] == [2, 2, 2, 1] and result["kept"][12] == [0] * 4
+
+
 def commands(words, edges):
     kinds = model.parse_commands(words)
     return [dict(kind, word=word, latest=edge, earliest=edge, order=order)
