@@ -4,26 +4,49 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-NUM_THREADS ?= 6
+NUM_THREADS ?= 8
 CHANNEL := build/flow/echo_channel
 TOP := build/flow/echo_engine
 OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 TOOLS := $(shell openroad -version 2>&1 | head -1) $(shell yosys -V 2>&1)
 SETTINGS := "tools $(TOOLS)" "threads $(NUM_THREADS)"
 
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHANNEL_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
+CORNERS := slow typ fast
+MODES := func shift bist
+# Empty cells inside the SRAMs' layouts, which the GDS merge may leave empty
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+PARTITION_VIEWS := $(CHANNEL)/handoff/echo_channel.lef $(foreach corner,$(CORNERS),$(CHANNEL)/handoff/echo_channel_$(corner).lib)
+
+# Hand-off files of a level: $(1) design, $(2) build folder
+handoff_files = $(2)/handoff/$(1).gds $(2)/handoff/$(1).lef $(foreach corner,$(CORNERS),$(2)/handoff/$(1)_$(corner).lib) \
+	$(2)/handoff/$(1).v $(2)/handoff/$(1).spef $(foreach mode,$(MODES),$(2)/handoff/$(1)_$(mode).sdc)
+
 # Show a stage's main lines while its whole log goes to a file
-SHOW := awk '/^(\[ERROR|\[WARNING (STA|PPL|PDN|DPL|RSZ-0062)|Error|Reading [0-9]|Synthesized|Placeable|Die |Placed |Halo|Moved|check_setup|Pins |Starting|Scan chain|Setup at|Cells |worst slack|tns |Wrote)/ { print; fflush() }'
+SHOW := awk '/^(\[ERROR|\[WARNING (STA|PPL|PDN|DPL|RSZ-0062)|Error|Reading [0-9]|Synthesized|Placeable|Die |Placed |Halo|Moved|check_setup|Pins |Starting|Scan chain|Setup at|Cells |worst slack|tns |Wrote|Routed|ECO|Router violations|Congested|Clock net splits|\[INFO (CTS-0036|GRT-0096|DRT-0199|ANT-0002)\])/ { print; fflush() }'
 
-.PHONY: all synth-channel place-channel views-channel synth-top place-top ci-flow \
-	check-floorplan check-floorplan-channel check-floorplan-top clean-flow FORCE
+.PHONY: all synth-channel place-channel route-channel views-channel synth-top place-top route-top \
+	handoff handoff-channel handoff-top ci-flow check-floorplan check-floorplan-channel check-floorplan-top \
+	clean-flow FORCE
 
-all: place-channel views-channel place-top
+all: handoff
 
 synth-channel: $(CHANNEL)/synth.v
 place-channel: $(CHANNEL)/place.odb $(CHANNEL)/reports/place_summary.txt
-views-channel: $(CHANNEL)/views/echo_channel.lef
+route-channel: $(CHANNEL)/final.gds
+views-channel: $(PARTITION_VIEWS)
 synth-top: $(TOP)/synth.v
 place-top: $(TOP)/place.odb $(TOP)/reports/place_summary.txt
+route-top: $(TOP)/final.gds
+
+# Hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+handoff: handoff-channel handoff-top
+handoff-channel: $(call handoff_files,echo_channel,$(CHANNEL))
+handoff-top: $(call handoff_files,echo_engine,$(TOP))
 
 # The partition through global placement, and the top's netlist for its early check
 ci-flow: $(CHANNEL)/place_gp.odb $(TOP)/synth.v
@@ -70,6 +93,21 @@ $(2)/place_gp.key: $(2)/pdn.odb $(3) FORCE
 $(2)/place.key: $(2)/place_gp.odb $(3) FORCE
 	@flow/stage_key.sh $$@ flow/place.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement) constraints/$(1)/*.sdc $$< $(3) $(SETTINGS)
 
+$(2)/cts.key: $(2)/place.odb $(3) FORCE
+	@flow/stage_key.sh $$@ flow/cts.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Clock) constraints/$(1)/*.sdc $$< $(3) $(SETTINGS)
+
+$(2)/grt.key: $(2)/cts.odb $(3) FORCE
+	@flow/stage_key.sh $$@ flow/grt.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Routing) constraints/$(1)/*.sdc $$< $(3) $(SETTINGS)
+
+$(2)/route.key: $(2)/grt.odb $(3) FORCE
+	@flow/stage_key.sh $$@ flow/route.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Routing) constraints/$(1)/*.sdc $$< $(3) $(SETTINGS)
+
+$(2)/eco.key: $(2)/route.odb $(3) FORCE
+	@flow/stage_key.sh $$@ flow/eco.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Routing) constraints/$(1)/*.sdc $$< $(2)/route.spef $(3) $(SETTINGS)
+
+$(2)/final.key: $(2)/eco.odb $(3) FORCE
+	@flow/stage_key.sh $$@ flow/final.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Routing Final Report) constraints/$(1)/*.sdc $$< $(3) $(SETTINGS)
+
 $(2)/report.key: $(2)/place.odb $(3) FORCE
 	@flow/stage_key.sh $$@ flow/report.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Report) constraints/$(1)/*.sdc $$< $(3) $(SETTINGS)
 
@@ -77,7 +115,7 @@ $(2)/%.odb: $(2)/%.key
 	@mkdir -p $(2)/logs
 	@echo "== $(1): $$*"
 	@start=$$$$(date +%s); \
-	LEVEL=$(1) BUILD=$(2) $(OPENROAD) flow/$$*.tcl 2>&1 | tee $(2)/logs/$$*.log | $(SHOW) && \
+	LEVEL=$(1) BUILD=$(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/$$*.tcl 2>&1 | tee $(2)/logs/$$*.log | $(SHOW) && \
 	echo "== $(1): $$* took $$$$(( $$$$(date +%s) - start )) s"
 
 $(2)/reports/place_summary.txt: $(2)/report.key
@@ -88,29 +126,62 @@ $(2)/reports/place_summary.txt: $(2)/report.key
 	echo "== $(1): report took $$$$(( $$$$(date +%s) - start )) s"
 	@awk '/^Total/ && /%/ { print "overflow", $$$$NF }' $(2)/logs/report.log >> $$@
 	@grep overflow $$@
-endef
 
-PARTITION_VIEWS := $(CHANNEL)/views/echo_channel.lef $(CHANNEL)/views/echo_channel_slow.lib \
-	$(CHANNEL)/views/echo_channel_typ.lib $(CHANNEL)/views/echo_channel_fast.lib
+# Stream the final DEF with the platform's layer map, merging the cells' and macros'
+# layouts; the layout technology names its LEFs relative to the DEF's folder
+$(2)/final.gds: $(2)/final.odb $(5) $(6)
+	@echo "== $(1): GDS"
+	@start=$$$$(date +%s); \
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt --output $(2)/final.lyt \
+		--reference-dir $(2) --map-files $(PLATFORM)/sg13g2.map --lef-files $(PLATFORM)/lef/sg13g2_tech.lef \
+		$(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(4),$(SRAM_VIEWS)/lef/$(macro).lef) $(5) && \
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/final.def \
+		-rd in_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(4),$(SRAM_VIEWS)/gds/$(macro).gds) $(6)" \
+		-rd seal_file= -rd layer_map= -rd tech_file=$(2)/final.lyt -rd out_file=$$@ \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(2)/logs/gds.log | grep -E 'ERROR|WARN|All LEF|orphan' && \
+	echo "== $(1): GDS took $$$$(( $$$$(date +%s) - start )) s"
 
-$(eval $(call level_rules,echo_channel,$(CHANNEL),))
-$(eval $(call level_rules,echo_engine,$(TOP),$(PARTITION_VIEWS)))
+# Views, one corner a session, from the final database and its extracted wires
+$(2)/views.key: $(2)/final.odb $(3) FORCE
+	@flow/stage_key.sh $$@ flow/views.tcl flow/open.tcl $(call sections,$(1),Design Views) constraints/$(1)/*.sdc $$< $(2)/final.spef $(3) $(SETTINGS)
 
-# Partition views, one corner a session
-$(CHANNEL)/views.key: $(CHANNEL)/place.odb FORCE
-	@flow/stage_key.sh $@ flow/views.tcl flow/open.tcl $(call sections,echo_channel,Design Views) constraints/echo_channel/*.sdc $< $(SETTINGS)
-
-$(CHANNEL)/views/echo_channel.lef: $(CHANNEL)/views.key
-	@mkdir -p $(CHANNEL)/logs
-	@for corner in slow typ fast; do \
-		echo "== echo_channel: views at $$corner"; \
-		start=$$(date +%s); \
-		CORNER=$$corner LEVEL=echo_channel BUILD=$(CHANNEL) $(OPENROAD) flow/views.tcl 2>&1 \
-			| tee $(CHANNEL)/logs/views_$$corner.log | $(SHOW) || exit 1; \
-		echo "== echo_channel: views at $$corner took $$(( $$(date +%s) - start )) s"; \
+$(2)/handoff/$(1).lef: $(2)/views.key
+	@mkdir -p $(2)/logs
+	@for corner in $(CORNERS); do \
+		echo "== $(1): views at $$$$corner"; \
+		start=$$$$(date +%s); \
+		CORNER=$$$$corner LEVEL=$(1) BUILD=$(2) $(OPENROAD) flow/views.tcl 2>&1 \
+			| tee $(2)/logs/views_$$$$corner.log | $(SHOW) || exit 1; \
+		echo "== $(1): views at $$$$corner took $$$$(( $$$$(date +%s) - start )) s"; \
 	done
 
-$(filter %.lib,$(PARTITION_VIEWS)): $(CHANNEL)/views/echo_channel.lef
+$(foreach corner,$(CORNERS),$(2)/handoff/$(1)_$(corner).lib): $(2)/handoff/$(1).lef
+
+# Netlist, parasitics and constraints, one mode a session
+$(2)/handoff.key: $(2)/final.odb $(3) FORCE
+	@flow/stage_key.sh $$@ flow/handoff.tcl flow/open.tcl $(call sections,$(1),Design Final) constraints/$(1)/*.sdc $$< $(2)/final.spef $(3) $(SETTINGS)
+
+$(2)/handoff/$(1).v: $(2)/handoff.key
+	@mkdir -p $(2)/logs
+	@for mode in $(MODES); do \
+		echo "== $(1): hand-off for $$$$mode"; \
+		MODE=$$$$mode LEVEL=$(1) BUILD=$(2) $(OPENROAD) flow/handoff.tcl 2>&1 \
+			| tee $(2)/logs/handoff_$$$$mode.log | $(SHOW) || exit 1; \
+	done
+
+$(2)/handoff/$(1).spef $(foreach mode,$(MODES),$(2)/handoff/$(1)_$(mode).sdc): $(2)/handoff/$(1).v
+
+$(2)/handoff/$(1).gds: $(2)/final.gds
+	@mkdir -p $(2)/handoff
+	cp $$< $$@
+endef
+
+$(eval $(call level_rules,echo_channel,$(CHANNEL),,$(CHANNEL_MACROS),,))
+$(eval $(call level_rules,echo_engine,$(TOP),$(PARTITION_VIEWS) $(CHANNEL)/reports/scan_order.txt,$(TOP_MACROS),\
+	$(CHANNEL)/handoff/echo_channel.lef,$(CHANNEL)/final.gds))
+
+# The partition's chain order, which the top's stitching reads
+$(CHANNEL)/reports/scan_order.txt: $(CHANNEL)/place_gp.odb
 
 # Keys and stage outputs stay, so that an interrupted make reruns only what changed
 .SECONDARY:

@@ -6,7 +6,7 @@ source flow/$level/config.tcl
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set partition_views build/flow/echo_channel/views
+set partition_views build/flow/echo_channel/handoff
 
 # Read the timing views, slow corner first; a session may narrow the list
 if {![info exists corners]} {

@@ -47,6 +47,40 @@ foreach {pattern partition} $boundary_groups {
     [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}]]
 }
 
+# Put the register behind each SRAM read-data pin just across the pin side's halo,
+# since read data leave the macro late in the cycle and the pin drives little load
+set pinned 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macros} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set matched 0
+    foreach pattern $pin_registers {
+      if {[string match $pattern [[$iterm getMTerm] getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} continue
+    set pin [$iterm getBBox]
+    foreach load [[$iterm getNet] getITerms] {
+      set flop [$load getInst]
+      if {[[$load getMTerm] getName] ne "D" || [[$flop getMaster] findMTerm SCD] eq "NULL"} continue
+      set width [[$flop getMaster] getWidth]
+      set height [[$flop getMaster] getHeight]
+      set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+      if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+        set y [expr {[$box yMin] - round($halo_pin_side * $dbu) - $height}]
+      } else {
+        set y [expr {[$box yMax] + round($halo_pin_side * $dbu)}]
+      }
+      $flop setLocation $x $y
+      incr pinned
+    }
+  }
+}
+puts "Moved $pinned read-data registers next to their SRAM pins"
+
 # Stitch the chains on the placed flops, then buffer every port
 source flow/scan_chains.tcl
 buffer_ports -buffer_cell $port_buffer

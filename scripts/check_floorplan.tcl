@@ -232,26 +232,68 @@ foreach edge {north south west east} {
 set misplaced [expr {[dict exists $die_edges misplaced] ? [dict get $die_edges misplaced] : {}}]
 verdict [expr {![llength $misplaced]}] "pin sides" "[llength $misplaced] ports off their edge [lrange $misplaced 0 4]"
 
-# Trace each chain from its scan input, through buffers, along the SCD pins to its scan output
+# Read a partition's chains: scan input pin, then scan output pin and flop count
+proc partition_chains {master} {
+  set chains [dict create]
+  set file build/flow/$master/reports/scan_order.txt
+  if {![file exists $file]} {
+    return $chains
+  }
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^(\S+) (\S+)$} $line - key value]} continue
+    switch $key {
+      scan_in {
+        set input $value
+        set count 0
+      }
+      flop { incr count }
+      scan_out { dict set chains $input [list $value $count] }
+    }
+  }
+  close $handle
+  return $chains
+}
+
+# Trace each chain from its scan input, through buffers, along the SCD pins and through
+# any partition's own chain, to its scan output
 set in_chain [dict create]
 set chains 0
-foreach chain $scan_ports {
-  set input [$block findBTerm scan_in\[$chain\]]
-  set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+set planned 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] - chain]} continue
+  incr planned
+  set net [$bterm getNet]
   set length 0
   set last ""
   set ends 0
+  set through {}
   while {$net ne "NULL"} {
     lassign [loads $net] found ports
     set next {}
+    set partition_pin ""
     foreach iterm $found {
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend next $iterm
+      } elseif {[[[$iterm getInst] getMaster] getName] in $partitions} {
+        set partition_pin $iterm
       }
     }
     if {"scan_out\[$chain\]" in $ports} {
       set ends 1
       break
+    }
+    if {$partition_pin ne "" && ![llength $next]} {
+      set inst [$partition_pin getInst]
+      set own [partition_chains [[$inst getMaster] getName]]
+      set pin [[$partition_pin getMTerm] getName]
+      if {![dict exists $own $pin]} break
+      lassign [dict get $own $pin] out_pin count
+      incr length $count
+      lappend through "[$inst getName] $count"
+      set last "[$inst getName]/$out_pin"
+      set net [[$inst findITerm $out_pin] getNet]
+      continue
     }
     if {[llength $next] != 1} break
     set flop [[lindex $next 0] getInst]
@@ -274,7 +316,7 @@ foreach chain $scan_ports {
     incr chains
   }
   verdict [expr {$length > 0 && $length <= $scan_max_length && $ends && !$stage_end}] "chain $chain" \
-    "$length flops, limit $scan_max_length, [expr {$ends ? "ends at scan_out\[$chain\]" : "does not reach scan_out\[$chain\]"}], last $last"
+    "$length flops[expr {[llength $through] ? ", through [join $through {, }]" : ""}], limit $scan_max_length, [expr {$ends ? "ends at scan_out\[$chain\]" : "does not reach scan_out\[$chain\]"}], last $last"
 }
 set scan_flops 0
 foreach cell $cells {
@@ -282,7 +324,7 @@ foreach cell $cells {
     incr scan_flops
   }
 }
-verdict [expr {$chains == [llength $scan_ports]}] "chain count" "$chains stitched, [llength $scan_ports] planned"
+verdict [expr {$chains == $planned}] "chain count" "$chains stitched, $planned planned"
 verdict [expr {[dict size $in_chain] == $scan_flops}] "chain coverage" "[dict size $in_chain] of $scan_flops scan flops in a chain"
 
 # Check that the layer settings match the locked limit, and that no shape lies above it

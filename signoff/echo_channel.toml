@@ -85,15 +85,23 @@ input_ns = [0.0, 6.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
+# The clock pin is driven by a buffer of the top's clock tree
 [[timing.port]]
 name = "clk"
-driver = "sg13g2_buf_2"
+driver = "sg13g2_buf_8"
 load_ff = 10
 
 [[timing.port]]
 name = "rst_n"
 driver = "sg13g2_buf_2"
 load_ff = 10
+
+# Bits 3:0 of the record word are always 0, as the interface specification's record word
+# defines them, so the partition ties these outputs low
+[[allow]]
+what = "constant_output"
+names = ["rec_data[0]", "rec_data[1]", "rec_data[2]", "rec_data[3]"]
+reason = "bits 3:0 of the record word are defined as 0"
 
 # Scan chains are stitched by the flow after placement
 [[inserted]]

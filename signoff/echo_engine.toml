@@ -19,9 +19,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "echo_channel"
-lef = "build/flow/echo_channel/views/echo_channel.lef"
+lef = "build/flow/echo_channel/handoff/echo_channel.lef"
 gds = "build/flow/echo_channel/final.gds"
-lib = { slow = "build/flow/echo_channel/views/echo_channel_slow.lib", typical = "build/flow/echo_channel/views/echo_channel_typ.lib", fast = "build/flow/echo_channel/views/echo_channel_fast.lib" }
+lib = { slow = "build/flow/echo_channel/handoff/echo_channel_slow.lib", typical = "build/flow/echo_channel/handoff/echo_channel_typ.lib", fast = "build/flow/echo_channel/handoff/echo_channel_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -35,11 +35,13 @@ sdc = ["constraints/echo_engine/shift.sdc"]
 name = "bist"
 sdc = ["constraints/echo_engine/bist.sdc"]
 
-# Clock and reset pins, driven like the other north-edge pins
+# The clock pin is driven by a clock tree buffer outside
 [[timing.port]]
 name = "clk"
-driver = "sg13g2_buf_2"
+driver = "sg13g2_buf_8"
 load_ff = 20
+
+# The reset pin, driven like the other north-edge pins
 
 [[timing.port]]
 name = "rst_n"

@@ -24,6 +24,8 @@ set_case_analysis 0 [get_pins {u_channel*/rec_data[0] u_channel*/rec_data[1] u_c
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# Drive the clock pin from a clock tree buffer, as the clock network outside does
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
 set_load 0.020 [all_outputs]
 
 # Budgets count from the registers' mean clock arrival

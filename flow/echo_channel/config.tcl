@@ -69,15 +69,47 @@ set sram_strap_upper TopMetal1
 # Placement
 set place_density 0.62
 set boundary_groups {}
+# SRAM output pins whose register is placed right at the pin
+set pin_registers {*DOUT*}
 set scan_ports {0 1 2 3 4 5}
 set scan_max_length 1000
 set scan_no_end {}
+set scan_follow {}
 set cell_padding 1
 set port_buffer sg13g2_buf_2
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_16 sg13g2_inv_16}
 set setup_margin 0.0
 set max_utilization 75
 set repair_tns_percent 100
+
+# Clock
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_8}
+# Leaves of at most eight sinks, for the kit's fanout limit
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 200
+set clock_options {}
+set clock_setup_margin 0.2
+set clock_hold_margin 0.1
+set hold_buffer_percent 20
+
+# Routing
+# Less room on the lower layers, which the router's pin access crowds
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_setup_margin 0.05
+set route_hold_margin 0.1
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 10
+set eco_setup_margin 0.02
+set eco_hold_margin 0.08
+# Delay cell for hold misses that repair leaves, and the setup slack it needs
+set eco_hold_cell sg13g2_dlygate4sd1_1
+set eco_hold_cell_room 0.5
+
+# Final
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Report
 set image_width 800

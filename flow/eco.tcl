@@ -1,0 +1,86 @@
+# Timing ECO on the routed database
+
+source flow/open.tcl
+open_database route.odb
+set ::clock_tree_built 1
+load_constraints
+set_dont_use $dont_use_cells
+read_spef $build/route.spef
+set block [ord::get_db_block]
+
+# Read setup at the slow corner and hold at both, on the extracted wires
+proc report_slack {label} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  set figures [list [expr {1e9 * [sta::worst_slack_scene $slow max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $slow max]}] \
+    [expr {1e9 * [sta::worst_slack_scene $slow min]}] [expr {1e9 * [sta::worst_slack_scene $fast min]}]]
+  puts [format "$label: setup at slow WNS %.3f ns, TNS %.2f ns; hold at slow WNS %.3f ns, at fast WNS %.3f ns" {*}$figures]
+  return $figures
+}
+lassign [report_slack "Routed"] setup_wns setup_tns hold_slow hold_fast
+
+if {$setup_wns < 0 || $hold_slow < 0 || $hold_fast < 0} {
+  # Note each cell's master and place, to find what the repair changes
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+
+  # Repair on the extracted wires, without removing buffers, so that no net merges
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -max_utilization $max_utilization
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_buffer_removal \
+    -max_utilization $max_utilization
+
+  # Mend the hold misses that repair leaves, such as paths from input ports, with a
+  # delay cell in front of each endpoint where setup has room for it
+  set mended 0
+  foreach scene {fast slow} {
+    foreach path_end [find_timing_paths -scenes $scene -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+      set pin [get_property $path_end endpoint]
+      if {[get_property $pin is_port] || [get_property $pin slack_max] < $eco_hold_cell_room} continue
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $eco_hold_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+      incr mended
+    }
+  }
+  puts "ECO put $mended delay cells in front of hold endpoints"
+  detailed_placement
+  check_placement -verbose
+
+  # Strip the wires of every net on a new, resized or moved cell, and route them again
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO changed $changed cells; rerouting [dict size $touched] nets"
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  }
+} else {
+  puts "ECO not needed: timing is met on the routed database"
+  file copy -force $build/reports/route_drc.rpt $build/reports/eco_drc.rpt
+}
+
+save_stage eco.odb
