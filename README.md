@@ -10,43 +10,50 @@ The top level (`echo_engine`) decodes the in-band command stream, merges the
 channels' records onto one 64-bit output stream, and holds the memory BIST
 controller. The design holds ten SRAMs and about 76,500 placed cells.
 
-![Top level placed with its four partitions](runs/echo_engine_place.png)
+![Top level routed with its four partitions](runs/echo_engine_route.png)
 
 ## Targets and results
 
 Bench figures are from the landing checks at commit f6e8de8 (`signoff run
---only lock,design,bench,mutants` at both levels). Timing figures are from
-the placement runs listed in `runs/runs.rst`, on placement parasitics with
-ideal clocks, so they are estimates until the routed sign-off runs.
+--only lock,design,bench,mutants` at both levels). The partition's routed
+figures are from its first whole sign-off run (18:10, on the partition built
+by the flow committed in bbded70, extracted parasitics, all three modes at
+the slow, typical and fast corners). The top's figures are from the flow's
+own report on its first routed database, which has not had a sign-off run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock period, slow corner, 5% OCV, 0.22 ns uncertainty | 7.272 ns | partition WNS +0.046 ns, top -0.007 ns at placement (plan: within 0.36 ns) | runs: "Chains ending at their pins", "Boundary registers kept" |
+| Setup, slow corner, 5% OCV, 0.22 ns uncertainty | slack >= 0 at 7.272 ns | partition +0.227 ns; top -0.086 ns (flow report) | partition sign-off; top route, bbded70 |
+| Hold, fast corner, 50 ps | slack >= 0 | partition +0.039 ns; top +0.027 ns (flow report) | as above |
 | Echo latency | 32 cycles | 27 cycles | bench `latency`, f6e8de8 |
 | Shot drain | 200 cycles | 171 cycles | bench `workload`, f6e8de8 |
 | BIST run, all ten SRAMs, both ports of the rings | 11,999 cycles | 5,131 cycles | bench `bist`, f6e8de8 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 27 / 14, partition 28 / 17 | f6e8de8 |
-| Coverage, lines and branches | 90% | top 99.1% / 97.8%, partition 99.0% / 97.9% | f6e8de8 |
-| Partition size estimate | 16,000 placed cells | 23,550 placed (TAPS = 6) | "Chains ending at their pins" |
-| Top size estimate | 12,500 placed cells | 24,828 placed | "Boundary registers kept" |
-| Clock insertion / skew across levels | 5.1 / 0.6 ns | not measured yet | |
-| Static IR drop per rail, each level | 1.5% | not measured yet | |
+| Mutants caught, all modules / control | 85% / 70% | top 90% / 70%, partition 93% / 85% | f6e8de8 and partition sign-off |
+| Coverage, lines and branches | 90% | top 99.1% / 97.8%, partition 99.0% / 97.9% | f6e8de8 and partition sign-off |
+| Static IR drop per rail | 1.5% each level | partition 0.08% (ideal supplies on its TopMetal1 pins); top not run | partition sign-off |
+| DRC and LVS | clean | partition clean; top not run | partition sign-off |
+| Scan chains | at most 1,000 flops | 28 chains of 675 to 683 flops | top scan report, bbded70 |
+| Partition size estimate | 16,000 placed cells | 25,071 placed (TAPS = 6) | partition sign-off |
+| Top size estimate | 12,500 placed cells | 28,709 placed | top route, bbded70 |
+| Clock insertion / skew across levels | 5.1 / 0.6 ns | partition alone 1.04 to 1.48 ns; flat figure not measured yet | runs: "Channel partition, clock tree to GDS" |
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the reference model
-and the constraints are complete, and both levels are placed on their
-designed floorplans within the placement target. Clock trees, routing, GDS
-and the whole sign-off runs are the next work. The open items are:
+The design is not signed off. The RTL, the testbench, the reference model,
+the constraints and the flow are complete, and both levels are routed to
+GDS. The partition's whole sign-off run failed only the RTL comparison, the
+reset crossing check and the missing recorded figures, which stand in
+`signoff/pending`. The top level has not had a whole sign-off run yet, and
+its routed database misses setup by 0.086 ns on one path. The flat timing,
+scan shift and four-state netlist checks have not run on the final
+databases. Other open points:
 
-- The top has 5,115 flops, more than its four scan chains of at most 1,000
-  can hold. The partition chains will carry the rest at the top.
 - Shots shorter than 16 words are not supported (see the specification,
   Shots).
 - Four BIST-internal mutants survive the bench, since they only show with a
   faulty SRAM. The planted-fault runs in `tests/bist_fault` cover that kind.
-
-Items of the sign-off command that are not met stand in `signoff/pending`.
+- The engine places about 129,000 cells, against the plan's estimate of
+  76,500 (see the specification, Size).
 
 ## Layout of the repository
 
