@@ -15,10 +15,27 @@ echo_channel Chains ending at their pins  placement  +0.046   0.00      -0.239  
 echo_engine  Boundary logic free          placement  +0.131   0.00      -0.271    --        --     479,981
 echo_engine  Boundary logic in strips     placement  -0.001   -0.00     -0.271    --        --     481,553
 echo_engine  Boundary registers kept      placement  -0.007   -0.01     -0.269    0         --     495,992
+echo_channel ECO mended                   routed     +0.231   0.00      +0.028    0         0      431,501
+echo_channel Whole sign-off run           sign-off   +0.227   0.00      +0.039    --        0      431,912
+echo_engine  First route                  routed     -0.086   -0.09     +0.027    0         0      568,695
 ===========  ===========================  =========  =======  ========  ========  ========  =====  ==========
 
 The first row and the top's first two rows ran on earlier revisions of the
-RTL. The records are :doc:`channel_placement` and :doc:`top_placement`.
+RTL. The routed rows are on extracted parasitics after the clock tree: the
+flow's own report for "ECO mended" and "First route", and the sign-off
+command's figures for "Whole sign-off run" (hold at the fast corner is its
+worst over the three modes). The records are :doc:`channel_placement`,
+:doc:`top_placement` and :doc:`channel_route`. The top's first route has
+no record of its own yet, and no whole sign-off run.
+
+The routed pictures below were cut down from the flow's report pictures by
+``scripts/shrink_picture.py``.
+
+.. image:: echo_channel_route.png
+   :alt: Routed channel partition
+
+.. image:: echo_engine_route.png
+   :alt: Routed top level with its four partitions
 
 .. image:: echo_channel_place.png
    :alt: Placed channel partition
