@@ -230,6 +230,7 @@ foreach name {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
 }
 set sinks [dict values $sinks]
 set unclocked 0
+set spread [dict create]
 set late_max -1e9
 set late_min 1e9
 set early_min 1e9
@@ -251,11 +252,21 @@ foreach pin $sinks {
     set late_min_pin [get_full_name $pin]
   }
   set early_min [expr {min($early_min, $early)}]
+  set level [expr {[lsearch -exact $instances [lindex [split [get_full_name $pin] /] 0]] >= 0 ? $partition : $top}]
+  if {[dict exists $spread $level]} {
+    lassign [dict get $spread $level] low high
+    dict set spread $level [list [expr {min($low, $late)}] [expr {max($high, $late)}]]
+  } else {
+    dict set spread $level [list $late $late]
+  }
 }
 # Skew compares late arrivals only, so that the OCV derates do not count as skew
 set skew [expr {$late_max - $late_min}]
 puts [format "Insertion at %d clock pins: latest %.3f ns (%s), earliest late %.3f ns (%s), earliest early %.3f ns, skew %.3f ns, %d unclocked" \
   [llength $sinks] $late_max $late_max_pin $late_min $late_min_pin $early_min $skew $unclocked]
+dict for {level range} $spread {
+  puts [format "Insertion in %s: late arrivals %.3f to %.3f ns" $level {*}$range]
+}
 
 set handle [open $out/${mode}_$corner.txt w]
 puts $handle "setup_wns $setup_wns"
