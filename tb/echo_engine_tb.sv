@@ -24,6 +24,7 @@ module echo_engine_tb;
   // Edges after the first edge with bist_done high through which the functional logic stays in reset
   localparam int BIST_RELEASE_EDGES = 2;
   localparam int RESET_EDGES = 4;
+  localparam int POWER_ON_EDGES = 8;
   localparam int LAST_SHOT_WORD = 686;
 
   // Flags in the case parameters
@@ -707,8 +708,26 @@ module echo_engine_tb;
     load_case();
     setup_done = 1'b1;
 
-    // Lower rst_n after time zero so that even a design with a random start sees a reset edge
+    // Pulse the reset once ahead of the case. The simulator applies an asynchronous reset
+    // only at its falling edge, so a reset derived from registers that starts low would
+    // leave the registers behind clock gates uncleared; the case's own reset then falls
+    // on every derived reset too.
     #1;
+    rst_n = 1'b0;
+    repeat (POWER_ON_EDGES) begin
+      #(half_period);
+      clk = 1'b1;
+      #(half_period);
+      clk = 1'b0;
+    end
+    rst_n = 1'b1;
+    repeat (POWER_ON_EDGES) begin
+      #(half_period);
+      clk = 1'b1;
+      #(half_period);
+      clk = 1'b0;
+    end
+
     for (int edge_index = 0; edge_index < run_edges; edge_index++) begin
       apply_inputs(edge_index);
       #(half_period);

@@ -64,9 +64,8 @@ module bist_collar (
     end
   end
 
-  // Run the collar clock only around a BIST run and its last compares, and in reset
-  // so that a reset that starts low without an edge still clears the collar
-  assign collar_enable = bist_en | walk_en | check_q | check_delay[0] | check_delay[1] | ~rst_n;
+  // Run the collar clock only around a BIST run and its last compares
+  assign collar_enable = bist_en | walk_en | check_q | check_delay[0] | check_delay[1];
 
   clock_gate u_collar_gate (
     .clk       (clk),

@@ -101,10 +101,9 @@ module channel_config #(
     end
   end
 
-  // Every gate also runs in reset, so a reset that starts low without an edge still clears its bank
   clock_gate u_bus_gate (
     .clk       (clk),
-    .enable    (cfg_valid | ~rst_n),
+    .enable    (cfg_valid),
     .scan_en   (scan_en),
     .gated_clk (bus_clk)
   );
@@ -161,7 +160,7 @@ module channel_config #(
   for (genvar f = 0; f < FIELDS; f++) begin : g_field_gate
     clock_gate u_field_gate (
       .clk       (clk),
-      .enable    (field_write[f] | ~rst_n),
+      .enable    (field_write[f]),
       .scan_en   (scan_en),
       .gated_clk (field_clk[f])
     );
@@ -288,7 +287,7 @@ module channel_config #(
   // Load the working set at the marked word
   clock_gate u_working_gate (
     .clk       (clk),
-    .enable    (load | ~rst_n),
+    .enable    (load),
     .scan_en   (scan_en),
     .gated_clk (working_clk)
   );
@@ -328,7 +327,7 @@ module channel_config #(
   // Number every shot and mark the one that swaps the table
   clock_gate u_shot_gate (
     .clk       (clk),
-    .enable    (in_start | ~rst_n),
+    .enable    (in_start),
     .scan_en   (scan_en),
     .gated_clk (shot_clk)
   );

@@ -212,10 +212,9 @@ module record_builder (
     end
   end
 
-  // The gate also runs in reset, so a reset that starts low without an edge still clears the word
   clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (send | ~rst_n),
+    .enable    (send),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );

@@ -212,6 +212,10 @@ module echo_channel_tb;
     load();
     $display("echo_channel_tb: %0d edges, %0d records, %0d summaries, %0d ring words", edges, record_count,
              summary_count, ring_count);
+    // Lower rst_n after time zero, since the simulator applies an asynchronous reset
+    // only at its falling edge
+    rst_n = 1'b1;
+    #1;
     apply(0);
     for (step = 0; step < edges + 400; step++) begin
       // Drive the inputs of step+1 after step
