@@ -238,10 +238,12 @@ def check_latency(expected, info):
 
 
 def bist():
-    """BIST with samples and commands applied throughout, then a table reload (R6)."""
+    """BIST with samples and commands applied throughout, a table reload, and a second run (R6)."""
     start = 1500
     after = start + 6000
-    run = new_run(after + 3 * SHOT + 420, seed=3)
+    again = after + 3 * SHOT + 400
+    final = again + 5400
+    run = new_run(final + SHOT + 420, seed=3)
     rng = random.Random(103)
     reset(run, 0)
     offer(run, register_packet(4, SCALE_FOR_CLIPS), RESET_EDGES)
@@ -268,16 +270,24 @@ def bist():
         scatter_echoes(run, shot, range(4), (2, 4), rng)
     offer(run, table_packet(4, walk_table(3)), post[0] + 40)
     offer(run, [shot_number_command(77)], post[0] + 300)
+
+    # run again once the walk tables have been read, then take one more shot
+    run["bist"][again] = 1
+    last = mark_shots(run, final, 1)
+    scatter_echoes(run, last[0], range(4), (1, 3), rng)
     return run, {"flags": FLAG_BIST}
 
 
 def check_bist(expected, info):
     results = expected["results"]
-    assert len(results) == 2
+    assert len(results) == 3
+    between = results[1]
+    assert [s["number"] for s in between["shots"]] == [0, 77, 78]
+    assert all(e["correction"] == 0 for e in between["echoes"] if e["shot"] == 0)
+    assert any(e["correction"] != 0 for e in between["echoes"] if e["shot"] == 1)
     final = results[-1]
-    assert [s["number"] for s in final["shots"]] == [0, 77, 78]
-    assert all(e["correction"] == 0 for e in final["echoes"] if e["shot"] == 0)
-    assert any(e["correction"] != 0 for e in final["echoes"] if e["shot"] == 1)
+    assert [s["number"] for s in final["shots"]] == [0]
+    assert final["echoes"] and all(e["correction"] == 0 for e in final["echoes"])
 
 
 def config():
@@ -621,9 +631,11 @@ def boundary():
 
     offer(run, register_packet(4, [("cfar_offset", 200), ("coeff_2", 40)]), before(2))
     offer(run, table_packet(4, walk_table(41)), starts[2] + 40)
-    offer(run, register_packet(4, [("peak_shift", 5), ("cfar_scale", 20)]), before(4))
+    offer(run, table_packet(4, walk_table(42)), starts[3] + 40)
+    # a negative outer coefficient changes the filter under the pulse across the start of shot 4
+    offer(run, register_packet(4, [("peak_shift", 5), ("cfar_scale", 20), ("coeff_0", -17)]),
+          before(4))
     offer(run, [shot_number_command(128)], before(4))
-    offer(run, table_packet(4, walk_table(42)), starts[4] + 40)
     return run, {"flags": 0}
 
 
@@ -634,6 +646,10 @@ def check_boundary(expected, info):
     assert any(e["time"] > 0x8000 and e["start"] == 0 for e in echoes)
     numbers = [s["number"] for s in expected["results"][-1]["shots"]]
     assert numbers == [0, 1, 2, 3, 128, 129], numbers
+    # the tables swap at shots 3 and 4, each after a corrected echo that ends its shot
+    for shot in (2, 3):
+        assert any(e["shot"] == shot and e["end"] == LAST and e["channel"] == (shot + 1) % 4
+                   and e["correction"] != 0 for e in echoes), shot
 
 
 def random_run():

@@ -487,7 +487,8 @@ module echo_engine_tb;
     if (bist_running) begin
       if (edge_index >= bist_start_edge + BIST_HOLD_EDGES && (cmd_ready !== 1'b0 || echo_valid !== 1'b0))
         fail($sformatf("cmd_ready %b and echo_valid %b during the BIST run", cmd_ready, echo_valid));
-      if (bist_done === 1'b1) begin
+      // The result of an earlier run may stay on bist_done until the new run takes effect
+      if (bist_done === 1'b1 && edge_index >= bist_start_edge + BIST_HOLD_EDGES) begin
         bist_running = 1'b0;
         bist_result_valid = 1'b1;
         bist_result = bist_fail;
