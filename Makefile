@@ -27,11 +27,11 @@ handoff_files = $(2)/handoff/$(1).gds $(2)/handoff/$(1).lef $(foreach corner,$(C
 	$(2)/handoff/$(1).v $(2)/handoff/$(1).spef $(foreach mode,$(MODES),$(2)/handoff/$(1)_$(mode).sdc)
 
 # Show a stage's main lines while its whole log goes to a file
-SHOW := awk '/^(\[ERROR|\[WARNING (STA|PPL|PDN|DPL|RSZ-0062)|Error|Reading [0-9]|Synthesized|Placeable|Die |Placed |Halo|Moved|check_setup|Pins |Starting|Scan chain|Setup at|Cells |worst slack|tns |Wrote|Routed|ECO|Router violations|Congested|Clock net splits|\[INFO (CTS-0036|GRT-0096|DRT-0199|ANT-0002)\])/ { print; fflush() }'
+SHOW := awk '/^(\[ERROR|\[WARNING (STA|PPL|PDN|DPL|RSZ-0062)|Error|Reading [0-9]|Synthesized|Placeable|Die |Placed |Halo|Moved|check_setup|Pins |Starting|Scan chain|Setup at|Cells |worst slack|tns |Wrote|Routed|ECO|Router violations|Congested|Shared tie|Clock net splits|Clock pins delayed|Partition clock|Register clocks|\[INFO (CTS-0036|GRT-0096|DRT-0199|ANT-0002)\])/ { print; fflush() }'
 
 .PHONY: all synth-channel place-channel route-channel views-channel synth-top place-top route-top \
 	handoff handoff-channel handoff-top ci-flow check-floorplan check-floorplan-channel check-floorplan-top \
-	clean-flow FORCE
+	signoff clean-flow FORCE
 
 all: handoff
 
@@ -59,6 +59,16 @@ check-floorplan-channel: $(CHANNEL)/place_gp.odb
 
 check-floorplan-top: $(TOP)/place_gp.odb
 	LEVEL=echo_engine BUILD=$(TOP) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Whole sign-off of both levels, the partition first since the top's levels check reads
+# its verdict, then the project's own checks on the final databases. Every part runs,
+# and the target fails if any of them failed.
+signoff: handoff
+	@status=0; \
+	signoff run signoff/echo_channel.toml 2>&1 | tee build/signoff_echo_channel.log || status=1; \
+	signoff run signoff/echo_engine.toml 2>&1 | tee build/signoff_echo_engine.log || status=1; \
+	tests/own_checks.sh 2>&1 | tee build/own_checks.log || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(CHANNEL) $(TOP)
@@ -100,13 +110,13 @@ $(2)/grt.key: $(2)/cts.odb $(3) FORCE
 	@flow/stage_key.sh $$@ flow/grt.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Routing) constraints/$(1)/*.sdc $$< $(3) $(SETTINGS)
 
 $(2)/route.key: $(2)/grt.odb $(3) FORCE
-	@flow/stage_key.sh $$@ flow/route.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Routing) constraints/$(1)/*.sdc $$< $(3) $(SETTINGS)
+	@flow/stage_key.sh $$@ flow/route.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Routing Extraction) constraints/$(1)/*.sdc $$< $(3) $(SETTINGS)
 
 $(2)/eco.key: $(2)/route.odb $(3) FORCE
-	@flow/stage_key.sh $$@ flow/eco.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Routing) constraints/$(1)/*.sdc $$< $(2)/route.spef $(3) $(SETTINGS)
+	@flow/stage_key.sh $$@ flow/eco.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Routing ECO Extraction) constraints/$(1)/*.sdc $$< $(2)/route*.spef $(3) $(SETTINGS)
 
 $(2)/final.key: $(2)/eco.odb $(3) FORCE
-	@flow/stage_key.sh $$@ flow/final.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Routing Final Report) constraints/$(1)/*.sdc $$< $(3) $(SETTINGS)
+	@flow/stage_key.sh $$@ flow/final.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Routing Extraction Final Report) constraints/$(1)/*.sdc $$< $(3) $(SETTINGS)
 
 $(2)/report.key: $(2)/place.odb $(3) FORCE
 	@flow/stage_key.sh $$@ flow/report.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Report) constraints/$(1)/*.sdc $$< $(3) $(SETTINGS)
@@ -143,7 +153,7 @@ $(2)/final.gds: $(2)/final.odb $(5) $(6)
 
 # Views, one corner a session, from the final database and its extracted wires
 $(2)/views.key: $(2)/final.odb $(3) FORCE
-	@flow/stage_key.sh $$@ flow/views.tcl flow/open.tcl $(call sections,$(1),Design Views) constraints/$(1)/*.sdc $$< $(2)/final.spef $(3) $(SETTINGS)
+	@flow/stage_key.sh $$@ flow/views.tcl flow/open.tcl $(call sections,$(1),Design Extraction Views) constraints/$(1)/*.sdc $$< $(2)/final*.spef $(3) $(SETTINGS)
 
 $(2)/handoff/$(1).lef: $(2)/views.key
 	@mkdir -p $(2)/logs
@@ -159,7 +169,7 @@ $(foreach corner,$(CORNERS),$(2)/handoff/$(1)_$(corner).lib): $(2)/handoff/$(1).
 
 # Netlist, parasitics and constraints, one mode a session
 $(2)/handoff.key: $(2)/final.odb $(3) FORCE
-	@flow/stage_key.sh $$@ flow/handoff.tcl flow/open.tcl $(call sections,$(1),Design Final) constraints/$(1)/*.sdc $$< $(2)/final.spef $(3) $(SETTINGS)
+	@flow/stage_key.sh $$@ flow/handoff.tcl flow/open.tcl $(call sections,$(1),Design Extraction Final) constraints/$(1)/*.sdc $$< $(2)/final*.spef $(3) $(SETTINGS)
 
 $(2)/handoff/$(1).v: $(2)/handoff.key
 	@mkdir -p $(2)/logs

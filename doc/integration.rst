@@ -41,14 +41,14 @@ Port timing
 
 The block expects these external delays, from the clock at its pins:
 
-================================  ===========  ============
-Ports                             Edge         Delay
-================================  ===========  ============
-``adc_data``, ``adc_shot``        South        2.9 ns in
-``cmd_*``                         North        3.3 ns
-``echo_*``                        North        3.6 ns
-``scan_*``, ``test_*``, ``bist_*``  West       4.0 ns
-================================  ===========  ============
+==================================  ===========  ============
+Ports                               Edge         Delay
+==================================  ===========  ============
+``adc_data``, ``adc_shot``          South        2.9 ns in
+``cmd_*``                           North        3.3 ns
+``echo_*``                          North        3.6 ns
+``scan_*``, ``test_*``, ``bist_*``  West         4.0 ns
+==================================  ===========  ============
 
 Inputs are modelled as driven by ``sg13g2_buf_2`` and outputs with a load
 of 20 fF.

@@ -155,21 +155,21 @@ Registers
 Channel registers are 24-bit, written by register packets, and not
 readable. Each channel has its own set; target 4 writes all four.
 
-=======  ===================  =====  =====  ==========================================================
-Address  Name                 Bits   Reset  Description
-=======  ===================  =====  =====  ==========================================================
-0x00     ``ambient_shift``    3:0    6      k of the ambient filter, 1 to 8 (0 reads as 1, above 8 as 8)
-0x01     ``undershoot_shift`` 3:0    4      k of the undershoot filter, 1 to 8, as above
-0x02     ``undershoot_level`` 9:0    0      Undershoot filter input while the sample is at full scale
-0x03     ``holdoff``          7:0    16     Samples after the last full-scale sample with the ambient frozen
-0x04+i   ``coeff_i``          7:0    see    Matched-filter coefficient h[i], signed, i = 0 to TAPS/2-1 (0 to 2);
-                                            reset values 8, 16, 24
-0x10     ``cfar_scale``       7:0    48     Threshold factor, unsigned, in sixteenths
-0x11     ``cfar_offset``      15:0   256    Threshold offset, signed
-0x12     ``peak_shift``       3:0    4      Right shift of the peak for the peak-curve index
-0x13     ``window_enable``    0      1      Capture waveform windows
-0x7F     ``shot_number``      7:0    --     Written by the shot-number packet only
-=======  ===================  =====  =====  ==========================================================
+=======  =====================  =====  =====  ==========================================================
+Address  Name                   Bits   Reset  Description
+=======  =====================  =====  =====  ==========================================================
+0x00     ``ambient_shift``      3:0    6      k of the ambient filter, 1 to 8 (0 reads as 1, above 8 as 8)
+0x01     ``undershoot_shift``   3:0    4      k of the undershoot filter, 1 to 8, as above
+0x02     ``undershoot_level``   9:0    0      Undershoot filter input while the sample is at full scale
+0x03     ``holdoff``            7:0    16     Samples after the last full-scale sample with the ambient frozen
+0x04+i   ``coeff_i``            7:0    see    Matched-filter coefficient h[i], signed, i = 0 to TAPS/2-1 (0 to 2);
+                                              reset values 8, 16, 24
+0x10     ``cfar_scale``         7:0    48     Threshold factor, unsigned, in sixteenths
+0x11     ``cfar_offset``        15:0   256    Threshold offset, signed
+0x12     ``peak_shift``         3:0    4      Right shift of the peak for the peak-curve index
+0x13     ``window_enable``      0      1      Capture waveform windows
+0x7F     ``shot_number``        7:0    --     Written by the shot-number packet only
+=======  =====================  =====  =====  ==========================================================
 
 Output stream
 -------------

@@ -14,12 +14,12 @@ document; this document defines the function and the implementation plan.
 Levels
 ------
 
-=====================  ===============  =========  ===============================
-Level                  Module           Instances  Estimate (placed cells)
-=====================  ===============  =========  ===============================
-Top                    ``echo_engine``  1          12,500 of its own
-Channel partition      ``echo_channel`` 4          16,000
-=====================  ===============  =========  ===============================
+=====================  ================  =========  ===============================
+Level                  Module            Instances  Estimate (placed cells)
+=====================  ================  =========  ===============================
+Top                    ``echo_engine``   1          12,500 of its own
+Channel partition      ``echo_channel``  4          16,000
+=====================  ================  =========  ===============================
 
 The partition is hardened once and placed four times as ``u_channel0`` to
 ``u_channel3``.
@@ -345,8 +345,10 @@ Partition ports                                    Top side                     
 ``bist_fail``                                      skew 0.4 ns
 ``scan_in``, ``scan_en``, ``test_mode``,           4.0 ns at the die's west edge, and up to 2.0    6.0 ns
 ``scan_out``                                       ns of wire across the die
-``rst_n``                                          The top's last reset pipe register and the      4.5 ns
-                                                   test-mode mux                                   (max delay)
+``rst_n``                                          The boundary's last reset pipe register and     2.5 ns in
+                                                   the test-mode mux beside the partition, timed
+                                                   with recovery and removal (shift mode: from
+                                                   the pin, 4.5 ns max delay)
 =================================================  ==============================================  ==========
 
 Size

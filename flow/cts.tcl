@@ -54,6 +54,13 @@ detailed_placement
 set ::clock_tree_built 1
 load_constraints
 estimate_parasitics -placement
+
+# Bring the early register groups within the spread of the latest, then balance
+# the partitions' clock pins against the registers
+puts "Register clocks delayed by [balance_register_clocks 1] buffers"
+if {[llength $partitions]} {
+  puts "Clock pins delayed by [balance_partition_clocks 1] buffers"
+}
 report_clock_latency -scenes slow -include_internal_latency -digits 3 > $build/reports/clock_latency.txt
 report_clock_latency -scenes fast -include_internal_latency -digits 3 >> $build/reports/clock_latency.txt
 report_worst_slack -max

@@ -5,7 +5,7 @@ open_database route.odb
 set ::clock_tree_built 1
 load_constraints
 set_dont_use $dont_use_cells
-read_spef $build/route.spef
+read_corner_parasitics $build/route
 set block [ord::get_db_block]
 
 # Read setup at the slow corner and hold at both, on the extracted wires
@@ -18,16 +18,28 @@ proc report_slack {label} {
   return $figures
 }
 lassign [report_slack "Routed"] setup_wns setup_tns hold_slow hold_fast
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "Routed: $electrical slew and capacitance violations"
 
-if {$setup_wns < 0 || $hold_slow < 0 || $hold_fast < 0} {
-  # Note each cell's master and place, to find what the repair changes
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
+# Note each cell's master and place, to find what the repair changes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
 
+# Balance the register groups and the partitions' clock pins again on the extracted wires
+global_route -start_incremental
+set delayed [balance_register_clocks 0]
+puts "ECO delayed register clocks by $delayed buffers"
+if {[llength $partitions]} {
+  set pins [balance_partition_clocks 0]
+  puts "ECO delayed partition clock pins by $pins buffers"
+  incr delayed $pins
+}
+
+if {$setup_wns < 0 || $hold_slow < 0 || $hold_fast < 0 || $electrical || $delayed} {
   # Repair on the extracted wires, without removing buffers, so that no net merges
-  global_route -start_incremental
+  repair_design -slew_margin $route_design_margin -cap_margin $route_design_margin
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -max_utilization $max_utilization
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_buffer_removal \
     -max_utilization $max_utilization
@@ -48,6 +60,19 @@ if {$setup_wns < 0 || $hold_slow < 0 || $hold_fast < 0} {
     }
   }
   puts "ECO put $mended delay cells in front of hold endpoints"
+
+  # Give the buffers that the slew and capacitance repair added a strong drive, since
+  # it sized them without parasitics for their new wires
+  set strong [[ord::get_db] findMaster $eco_buffer]
+  set upsized 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || [string match *hold* [$inst getName]]} continue
+    if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      $inst swapMaster $strong
+      incr upsized
+    }
+  }
+  puts "ECO gave $upsized new buffers the drive of $eco_buffer"
   detailed_placement
   check_placement -verbose
 
@@ -63,6 +88,21 @@ if {$setup_wns < 0 || $hold_slow < 0 || $hold_fast < 0} {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set touched [$net getName] $net
+      }
+    }
+  }
+
+  # Strip the nets on the SRAMs' pins too where the settings ask for it. The router
+  # works out the pins' access again, and the old wires around them can leave a pin
+  # with no access point (DRT-1231).
+  if {$eco_reroute_macro_pins} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ni $macros} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
       }
     }
   }

@@ -22,11 +22,8 @@ write_verilog -remove_cells $fill_cells $build/final.v
 puts "Wrote $build/final.def and $build/final.v"
 
 # Extract the wires and time both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-puts "Wrote $build/final.spef"
-read_spef $build/final.spef
+write_corner_parasitics $build/final
+read_corner_parasitics $build/final
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 set summary [open $build/reports/final_summary.txt w]

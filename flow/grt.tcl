@@ -64,15 +64,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair slew and capacitance on the routed wires, then timing, and route what moved
-repair_design
+# Repair slew and capacitance on the routed wires with margin for the detours of
+# detailed routing, then timing, and route what moved
+repair_design -slew_margin $route_design_margin -cap_margin $route_design_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin -max_utilization $max_utilization
-repair_design
+repair_design -slew_margin $route_design_margin -cap_margin $route_design_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt

@@ -81,6 +81,42 @@ foreach inst [$block getInsts] {
 }
 puts "Moved $pinned read-data registers next to their SRAM pins"
 
+# Share the tie cells: one for each group of up to eight tied pins in a band of rows,
+# instead of one for every pin as the split after synthesis leaves them
+set shared 0
+set span [expr {round($tie_share_distance * $dbu)}]
+foreach master {sg13g2_tiehi sg13g2_tielo} {
+  set bands [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set net [[lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] != 1} continue
+    lassign [$inst getLocation] x y
+    dict lappend bands [expr {$y / $span}] [list $inst $net [lindex $loads 0] $x]
+  }
+  dict for {band ties} $bands {
+    set kept ""
+    foreach entry [lsort -integer -index 3 $ties] {
+      lassign $entry inst net load x
+      if {$kept eq "" || $count == $tie_share_fanout || $x - $start > $span} {
+        set kept $net
+        set start $x
+        set count 1
+        continue
+      }
+      $load disconnect
+      $load connect $kept
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr count
+      incr shared
+    }
+  }
+}
+puts "Shared tie cells: $shared removed"
+
 # Stitch the chains on the placed flops, then buffer every port
 source flow/scan_chains.tcl
 buffer_ports -buffer_cell $port_buffer

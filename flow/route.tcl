@@ -30,9 +30,5 @@ close $handle
 puts "Router violations $markers"
 save_stage route.odb
 
-# Extract the wires for the ECO stage, after saving, since extraction drops the
-# router's patches from the database
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route.spef
-puts "Wrote $build/route.spef"
+# Extract the wires for the ECO stage
+write_corner_parasitics $build/route

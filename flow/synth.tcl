@@ -31,6 +31,11 @@ read_slang {*}$slang_args {*}$files
 setattr -unset init
 hierarchy -check -top $top
 
+# Map register arrays to flops word by word, as the RTL reads, so that each word
+# keeps its own name instead of sharing one with a wider port that synthesis forms
+memory_collect
+memory_map
+
 # Drop the parameters of each partition instance: the partition is hardened with its
 # defaults, and OpenSTA reads no parameters on a macro
 foreach module $synth_blackboxes {
@@ -78,6 +83,9 @@ puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load $abc_load"
 close $constraints
 abc -script $abc_script -liberty $cell_lib {*}$dont_use -constr $build/abc.constr -D $clock_period_ps
+
+# Let the registers that nothing reads go, now that the equal ones have kept their own flops
+setattr -unset keep t:sg13g2_dfrbp*
 
 # Clean up and tie constants
 splitnets

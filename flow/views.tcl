@@ -22,7 +22,7 @@ foreach line [split $constraints "\n"] {
 close $handle
 set ::clock_tree_built 1
 read_sdc $build/handoff/views.sdc
-read_spef $build/final.spef
+read_corner_parasitics $build/final
 
 write_timing_model -library_name ${top}_$corner -cell_name $top $build/handoff/${top}_$corner.lib
 puts "Wrote $build/handoff/${top}_$corner.lib"

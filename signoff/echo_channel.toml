@@ -91,8 +91,10 @@ name = "clk"
 driver = "sg13g2_buf_8"
 load_ff = 10
 
+# The reset is released by the boundary's last pipe register beside the partition
 [[timing.port]]
 name = "rst_n"
+input_ns = [0.0, 2.5]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
@@ -109,13 +111,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
-
-# The reset is asserted asynchronously and released through the top's synchronizer and pipe
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func", "bist"]
-reason = "asynchronous assertion, release synchronized at the top"
 
 # In test mode the reset comes straight from the pin
 [[crossing]]

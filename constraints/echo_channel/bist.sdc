@@ -63,8 +63,7 @@ set_output_delay {*}$outside -max 6.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Reset
-# Bound the reset's delay to every register instead of timing it from a clock, because
-# it is asserted asynchronously and only its release comes from the top's pipe register
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 4.5
-# Leave removal unchecked on the reset, which has no launching clock at this level
-set_false_path -hold -from [get_ports rst_n]
+# The reset is released by the boundary's last pipe register beside the partition, so it
+# is timed like the registered inputs, recovery and removal included
+set_input_delay {*}$outside -max 2.5 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]

@@ -9,7 +9,8 @@ set flow_sdc constraints/echo_channel/flow.sdc
 # Synthesis
 set synth_blackboxes {}
 set synth_keep_cells {sg13g2_slgcp_1 RM_IHPSG13_*}
-set synth_keep_registers {}
+# Keep every register apart, so that the netlist pairs with the RTL register by register
+set synth_keep_registers {*}
 set synth_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set clock_period_ps 7272
 # The area script maps for delay, and gives faster logic here than the speed script
@@ -69,6 +70,9 @@ set sram_strap_upper TopMetal1
 # Placement
 set place_density 0.62
 set boundary_groups {}
+# Tied pins for each shared tie cell, and the span of a group in um
+set tie_share_fanout 8
+set tie_share_distance 80.0
 # SRAM output pins whose register is placed right at the pin
 set pin_registers {*DOUT*}
 set scan_ports {0 1 2 3 4 5}
@@ -93,10 +97,17 @@ set clock_options {}
 set clock_setup_margin 0.2
 set clock_hold_margin 0.1
 set hold_buffer_percent 20
+# Clock pin of each partition, and the delay of one tree buffer for balancing it
+set clock_pin clk
+set clock_balance_step 0.1
+# Spread of register clock arrivals that the balancing leaves, in ns
+set clock_balance_spread 0.25
 
 # Routing
 # Less room on the lower layers, which the router's pin access crowds
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Slew and capacitance margin, in percent, for repairs on routed wires
+set route_design_margin 20
 set route_setup_margin 0.05
 set route_hold_margin 0.1
 set antenna_diode sg13g2_antennanp
@@ -107,6 +118,16 @@ set eco_hold_margin 0.08
 # Delay cell for hold misses that repair leaves, and the setup slack it needs
 set eco_hold_cell sg13g2_dlygate4sd1_1
 set eco_hold_cell_room 0.5
+
+# ECO
+# Drive of the buffers that the ECO's slew repair adds
+set eco_buffer sg13g2_buf_4
+# Route the SRAM pins' nets again in the ECO
+set eco_reroute_macro_pins 0
+
+# Extraction
+# Capacitance scale of each corner on the rules' nominal values, as sign-off reads them
+set rc_scale {slow 1.12 fast 0.88}
 
 # Final
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -9,7 +9,9 @@ set flow_sdc constraints/echo_engine/flow.sdc
 # Synthesis
 set synth_blackboxes {echo_channel}
 set synth_keep_cells {sg13g2_slgcp_1 RM_IHPSG13_* echo_channel}
-set synth_keep_registers {*u_boundary*}
+# Keep every register apart, so that the netlist pairs with the RTL register by register,
+# and each partition keeps its own copy of a broadcast
+set synth_keep_registers {*}
 set synth_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set clock_period_ps 7272
 # The area script maps for delay, and gives faster logic here than the speed script
@@ -83,6 +85,9 @@ set boundary_groups {
 }
 set boundary_margin 40.0
 set boundary_depth 120.0
+# Tied pins for each shared tie cell, and the span of a group in um
+set tie_share_fanout 8
+set tie_share_distance 80.0
 # SRAM output pins whose register is placed right at the pin
 set pin_registers {*DOUT*}
 set scan_ports {24 25 26 27}
@@ -108,10 +113,17 @@ set clock_options {}
 set clock_setup_margin 0.2
 set clock_hold_margin 0.1
 set hold_buffer_percent 20
+# Clock pin of each partition, and the delay of one tree buffer for balancing it
+set clock_pin clk
+set clock_balance_step 0.1
+# Spread of register clock arrivals that the balancing leaves, in ns
+set clock_balance_spread 0.4
 
 # Routing
 # Less room on the lower layers, which the router's pin access crowds
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Slew and capacitance margin, in percent, for repairs on routed wires
+set route_design_margin 40
 set route_setup_margin 0.05
 set route_hold_margin 0.1
 set antenna_diode sg13g2_antennanp
@@ -122,6 +134,16 @@ set eco_hold_margin 0.08
 # Delay cell for hold misses that repair leaves, and the setup slack it needs
 set eco_hold_cell sg13g2_dlygate4sd1_1
 set eco_hold_cell_room 0.5
+
+# ECO
+# Drive of the buffers that the ECO's slew repair adds
+set eco_buffer sg13g2_buf_4
+# Route the SRAM pins' nets again in the ECO, since the top's window buffer lost a pin's access point without it
+set eco_reroute_macro_pins 1
+
+# Extraction
+# Capacitance scale of each corner on the rules' nominal values, as sign-off reads them
+set rc_scale {slow 1.12 fast 0.88}
 
 # Final
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

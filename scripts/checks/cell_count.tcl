@@ -44,7 +44,7 @@ proc ceiling {level} {
   return $cells
 }
 
-# Count placed cells, leaving out fill, decap and taps, and sum the areas
+# Count placed cells, leaving out fill, decap, taps and antenna diodes, and sum the areas
 proc count_level {level database} {
   global partition
   if {![file exists $database]} {
@@ -67,7 +67,7 @@ proc count_level {level database} {
       dict incr result [expr {[$master getName] eq $partition ? "partitions" : "macros"}]
       continue
     }
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}
         || [string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} {
       dict incr result physical
       continue
@@ -105,7 +105,7 @@ foreach {level database counts} [list $partition $partition_db $partition_count 
   set cells [dict get $counts cells]
   set limit [dict get $ceilings $level]
   verdict [expr {$cells > 0 && [dict get $counts unplaced] == 0}] "$level placed" \
-    "$cells cells in $database, [dict get $counts unplaced] of them unplaced, [dict get $counts physical] fill and decap left out"
+    "$cells cells in $database, [dict get $counts unplaced] of them unplaced, [dict get $counts physical] fill, decap, tap and antenna cells left out"
   verdict [expr {$cells <= $limit}] "$level ceiling" [format "%d cells, ceiling %d (%.0f%%)" $cells $limit \
     [expr {100.0 * $cells / $limit}]]
 }
