@@ -303,9 +303,9 @@ records "Channel partition, first placement" and "Top level, first
 placement").
 
 The partition's core is sized from its cell area at the starting
-utilization of 52%. Its 21,002 placeable cells (376,865 um2, after scan
-replacement) and two SRAMs (145,755 um2) give 522,620 um2, so a core of
-1002.72 x 1005.48 um at 51.8%, inside a die of 1018.08 x 1020.60 um. The
+utilization of 52%. Its 20,929 placeable cells (381,456 um2, after scan
+replacement) and two SRAMs (145,755 um2) give 527,211 um2, so a core of
+1007.04 x 1009.26 um at 51.9%, inside a die of 1022.40 x 1024.38 um. The
 window ring lies along the north edge with its pins facing south (R0), and
 the walk table along the south edge, flipped so that its pins face north
 (MX). Both are flush with the core edge, with a halo of 20 um on the pin
@@ -313,9 +313,11 @@ side. The ADC pins use the rest of the south edge, and the configuration,
 record, window and BIST pins the rest of the north edge. The test pins are
 on the west edge.
 
-The top's die is 4148.16 x 2075.22 um, a ratio of 2.0 to 1. The four
-partitions stand in a row along the south edge in channel order from west
-to east, with plain channels of 20.16 um between them (limit 30 um), so
+The top's die is 4165.44 x 2082.78 um, a ratio of 2.0 to 1. Its width is
+four partition dies, three plain channels of 20.16 um between them (limit
+30 um) and a margin of 7.68 um at each side, and its height is half the
+width, rounded up to the row grid. The four partitions stand in a row
+along the south edge in channel order from west to east, so
 each channel's ADC pins lie on the die's south edge right below its
 partition's pins. The record and window buffers are stacked at the north
 centre with their pin edges facing the framer, 120 um apart. The command
@@ -362,3 +364,12 @@ of its own, 119,028 for the engine, against the estimate of 76,500. The
 echo timer's two pipelined dividers and the delay lines of the filter and
 CFAR windows account for most of the difference. The locked ceilings of
 32,000 cells per partition and 25,000 at the top hold.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0fff18b, whose last change took the reset out
+of the partition's clock-gate enables after the sign-off crossing check.
+Later RTL changes need a reason from a report, a review finding or a
+failing test, and are recorded in the run records. Coverage runs in the
+landing checks from the freeze on.

@@ -47,9 +47,9 @@ step unit_channel bash tests/unit/channel/run.sh
 step unit_top bash tests/unit/top/run.sh
 step bist_fault bash tests/bist_fault/run.sh
 
-# Design, bench and mutants at both levels
-step signoff_channel signoff_step build/ci/channel signoff/echo_channel.toml --only lock,design,bench,mutants
-step signoff_engine signoff_step build/ci/engine signoff/echo_engine.toml --only lock,design,bench,mutants
+# Design, bench and mutants at both levels, and coverage since the RTL freeze
+step signoff_channel signoff_step build/ci/channel signoff/echo_channel.toml --only lock,design,bench,mutants,coverage
+step signoff_engine signoff_step build/ci/engine signoff/echo_engine.toml --only lock,design,bench,mutants,coverage
 
 # Partition flow through global placement, with its own checks
 step flow_channel make ci-flow NUM_THREADS="$threads"
