@@ -27,7 +27,7 @@ handoff_files = $(2)/handoff/$(1).gds $(2)/handoff/$(1).lef $(foreach corner,$(C
 	$(2)/handoff/$(1).v $(2)/handoff/$(1).spef $(foreach mode,$(MODES),$(2)/handoff/$(1)_$(mode).sdc)
 
 # Show a stage's main lines while its whole log goes to a file
-SHOW := awk '/^(\[ERROR|\[WARNING (STA|PPL|PDN|DPL|RSZ-0062)|Error|Reading [0-9]|Synthesized|Placeable|Die |Placed |Halo|Moved|check_setup|Pins |Starting|Scan chain|Setup at|Cells |worst slack|tns |Wrote|Routed|ECO|Router violations|Congested|Shared tie|Clock net splits|Clock pins delayed|Partition clock|Register clocks|\[INFO (CTS-0036|GRT-0096|DRT-0199|ANT-0002)\])/ { print; fflush() }'
+SHOW := awk '/^(\[ERROR|\[WARNING (STA|PPL|PDN|DPL|RSZ-0062)|Error|Reading [0-9]|Synthesized|Placeable|Die |Placed |Halo|Moved|check_setup|Pins |Starting|Scan chain|Setup at|Cells |worst slack|tns |Wrote|Routed|ECO|Router violations|Congested|Shared tie|Mend|Clock net splits|Clock pins delayed|Partition clock|Register clocks|\[INFO (CTS-0036|GRT-0096|DRT-0199|ANT-0002)\])/ { print; fflush() }'
 
 .PHONY: all synth-channel place-channel route-channel views-channel synth-top place-top route-top \
 	handoff handoff-channel handoff-top ci-flow check-floorplan check-floorplan-channel check-floorplan-top \
@@ -115,7 +115,10 @@ $(2)/route.key: $(2)/grt.odb $(3) FORCE
 $(2)/eco.key: $(2)/route.odb $(3) FORCE
 	@flow/stage_key.sh $$@ flow/eco.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Routing ECO Extraction) constraints/$(1)/*.sdc $$< $(2)/route*.spef $(3) $(SETTINGS)
 
-$(2)/final.key: $(2)/eco.odb $(3) FORCE
+$(2)/mend.key: $(2)/eco.odb $(3) FORCE
+	@flow/stage_key.sh $$@ flow/mend.tcl flow/extract.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Routing ECO Extraction) constraints/$(1)/*.sdc $$< $(3) $(SETTINGS)
+
+$(2)/final.key: $(2)/mend.odb $(3) FORCE
 	@flow/stage_key.sh $$@ flow/final.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Routing Extraction Final Report) constraints/$(1)/*.sdc $$< $(3) $(SETTINGS)
 
 $(2)/report.key: $(2)/place.odb $(3) FORCE

@@ -120,6 +120,8 @@ foreach {pattern edge side orientation} $macro_rules {
       west { set x $core_x1 }
       east { set x [expr {$core_x2 - $width}] }
       centre { set x [expr {round(($core_x1 + $core_x2 - $width) / 2 / $site_width) * $site_width}] }
+      centre_west { set x [expr {round((($core_x1 + $core_x2 - $macro_centre_gap) / 2 - $width) / $site_width) * $site_width}] }
+      centre_east { set x [expr {round(($core_x1 + $core_x2 + $macro_centre_gap) / 2 / $site_width) * $site_width}] }
     }
     set y [expr {$edge eq "south" ? $core_y1 + $depth : $core_y2 - $depth - $height}]
     dict set stack $edge$side [expr {$depth + $height + $macro_stack_gap}]

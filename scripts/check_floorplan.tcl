@@ -100,6 +100,8 @@ foreach {pattern edge side wanted} $macro_rules {
       west { set at_side [expr {[$box xMin] == [$core xMin]}] }
       east { set at_side [expr {[$box xMax] == [$core xMax]}] }
       centre { set at_side [expr {abs([$box xMin] + [$box xMax] - [$core xMin] - [$core xMax]) <= $dbu}] }
+      centre_west { set at_side [expr {abs(2 * [$box xMax] + round($macro_centre_gap * $dbu) - [$core xMin] - [$core xMax]) <= 2 * $dbu}] }
+      centre_east { set at_side [expr {abs(2 * [$box xMin] - round($macro_centre_gap * $dbu) - [$core xMin] - [$core xMax]) <= 2 * $dbu}] }
     }
     verdict [expr {$at_edge && $at_side}] "place [$inst getName]" \
       "at ([um [$box xMin]], [um [$box yMin]]), rule $edge edge at [um $depth] um, $side side"

@@ -28,12 +28,16 @@ set core_margin {7.68 7.56}
 set die_aspect 2.0
 set partition_gap 20.16
 set partition_south_gap 18.9
-# Macro rules: instance or master, core edge, side and orientation (R0 faces the pins south)
+# Macro rules: instance or master, core edge, side and orientation (R0 faces the pins south).
+# The two buffers stand side by side with their pins toward the logic, since stacked the
+# lower one had about 120 of the framer's nets crossing it, which detailed routing did
+# not clear.
 set macro_rules {
-  *u_record_buffer* north centre R0
-  *u_window_buffer* north centre MX
+  *u_record_buffer* north centre_west R0
+  *u_window_buffer* north centre_east R0
 }
-# Room for the framer between the two buffers' pin edges
+# Room between the two buffers for the clock, command and echo pins
+set macro_centre_gap 240.0
 set macro_stack_gap 120.0
 set halo_pin_side 20.0
 set halo_other_sides 5.0
@@ -42,8 +46,8 @@ set halo_other_sides 5.0
 set pin_rules {
   clk north centre
   rst_n north low
-  cmd_* north low
-  echo_* north high
+  cmd_* north centre
+  echo_* north centre
   scan_* west any
   test_* west any
   bist_* west any
@@ -52,7 +56,7 @@ set pin_rules {
 set aligned_pins {adc_*}
 set pin_pitch_tracks 2
 # Longest stretch of edge for each pin of a group, in um
-set pin_spread 4.0
+set pin_spread 2.0
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 set layer_adjustment 0.3
