@@ -7,7 +7,8 @@ with a failing case, and the plan was fixed. The last column names the
 test or run that covers the case. A case marked open has no covering test
 or run yet. Cases R1 to R11 came from the first review. Cases S1 to S5
 came from a second reading of the plan, and each was settled in the
-specification and the reference model before the RTL was written.
+specification and the reference model before the RTL was written. Case F1
+came from routing the top and changed the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +56,8 @@ specification and the reference model before the RTL was written.
      - Serious
      - The ``test_mode`` mux sits after the last pipe stage at every reset
        root.
-     - Scan shift simulation with 0 in every reset pipe register (open:
-       lands with the first full pass)
+     - Scan shift simulation through every chain of the final netlists
+       with 0 in every reset pipe register (``tests/own_checks.sh``)
    * - R5
      - ``rst_n`` falls just before a clock edge during a walk-table write.
        The enable register clears inside the macro's setup window and the
@@ -108,15 +109,14 @@ specification and the reference model before the RTL was written.
      - Minor
      - Buffers and delay cells may sit between a register and an SRAM pin.
        The functional-path script rejects any other cell there.
-     - Functional-path netlist script and hold at both corners (open:
-       lands with the first full pass)
+     - Functional-path netlist script on the final netlists of both
+       levels, and hold at both corners in sign-off
    * - R11
      - The 256x64 macros have supply pins only on vertical Metal4 strips
        and the TopMetal1 straps are vertical too, so no strap crosses them.
      - Minor
      - A Metal5 macro grid over the top's SRAMs, joined to TopMetal1.
-     - Grid and macro checks of the top's sign-off run (open: lands with
-       the first full pass)
+     - Grid, IR and macro checks of the top's sign-off run
    * - S1
      - Packet 2 changes only a CFAR threshold and commits after a table
        load. If every commit swapped the halves, the never-written half
@@ -158,3 +158,14 @@ specification and the reference model before the RTL was written.
      - Every record and header carries an 8-bit shot number, assigned in
        the partition from the shot marker.
      - Bench runs ``boundary`` and ``stall``
+   * - F1
+     - The window buffer stacked south of the record buffer, pins north,
+       puts its write side and the record buffer's write side south of
+       it, so about 120 of the framer's nets cross the window SRAM on
+       Metal4 to TopMetal1 between its supply pins and the macro grid.
+       Detailed routing still had 851 violations after 13 passes, all
+       over that SRAM.
+     - Serious
+     - The two buffers stand side by side against the north edge, pins
+       south, with the clock, command and echo pins between them.
+     - Top routing runs, "Top level, buffers, clocks and sign-off"

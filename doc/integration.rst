@@ -5,7 +5,8 @@ The echo engine is delivered as one hardened block, ``echo_engine``, with
 its four channel partitions inside. You place it with its ADC pins on the
 south edge facing the ADC interface, its command and echo pins on the
 north edge facing the host-side packer, and its test pins on the west
-edge. The die is 4148.16 x 2075.22 um.
+edge. The die is 4165.44 x 2082.78 um. The clock, command and echo pins
+lie in the middle of the north edge, between the two output buffers.
 
 Views
 -----
@@ -23,6 +24,8 @@ Liberty     One file per corner (slow 1.08 V 125 C, typical, fast 1.32 V
 Netlist     The final Verilog netlist, with scan and the SRAM macros
 SPEF        Extracted parasitics for each corner
 SDC         The constraints of each mode (``func``, ``shift``, ``bist``)
+Scan order  ``scan_order.txt``: every chain from its ``scan_in`` to its
+            ``scan_out``, flop by flop, for pattern generation
 ==========  ==================================================================
 
 Clock and reset

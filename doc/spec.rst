@@ -317,13 +317,15 @@ The top's die is 4165.44 x 2082.78 um, a ratio of 2.0 to 1. Its width is
 four partition dies, three plain channels of 20.16 um between them (limit
 30 um) and a margin of 7.68 um at each side, and its height is half the
 width, rounded up to the row grid. The four partitions stand in a row
-along the south edge in channel order from west to east, so
-each channel's ADC pins lie on the die's south edge right below its
-partition's pins. The record and window buffers are stacked at the north
-centre with their pin edges facing the framer, 120 um apart. The command
-and echo pins are on the north edge, and the test pins on the west edge of
-the north part. Each partition's boundary registers are placed in a strip
-just north of its pins.
+along the south edge in channel order from west to east, so each
+channel's ADC pins lie on the die's south edge right below its partition's
+pins. The record buffer (west) and the window buffer (east) stand side by
+side against the north edge, 240 um apart, both with their pins facing
+south toward the framer, the merger and the window reader, so that no net
+crosses an SRAM. The clock, command and echo pins lie on the north edge
+between the two buffers, and the test pins on the west edge of the north
+part. Each partition's boundary registers are placed in a strip just north
+of its pins.
 
 Partition port budgets
 ----------------------
@@ -359,11 +361,13 @@ Size
 At the first synthesis the matched filter's tap count was set to bring the
 partition nearest its estimate of 16,000 placed cells. With eight taps the
 partition synthesized to 22,254 cells, and six taps save about 1,200, so
-TAPS is 6. The partition then placed at 23,550 cells and the top at 24,828
-of its own, 119,028 for the engine, against the estimate of 76,500. The
-echo timer's two pipelined dividers and the delay lines of the filter and
-CFAR windows account for most of the difference. The locked ceilings of
-32,000 cells per partition and 25,000 at the top hold.
+TAPS is 6. The routed partition holds 24,019 cells and the routed top
+24,370 of its own, 120,446 for the engine, against the estimate of 76,500
+(fill, taps and antenna diodes left out). The echo timer's two pipelined
+dividers and the delay lines of the filter and CFAR windows account for
+most of the difference, with the hold cells on the SRAM inputs and the
+clock tree. The locked ceilings of 32,000 cells per partition and 25,000 at
+the top hold.
 
 RTL freeze
 ----------

@@ -55,17 +55,17 @@ of every endpoint that repair leaves, where the setup slack is at least
 Results
 -------
 
-=======================  ==========  ==========  ==========  ===========
-Extracted, final         First run   Clock split DOUT moved  ECO mended
-=======================  ==========  ==========  ==========  ===========
-Setup WNS slow (ns)      +0.250      +0.303      +0.184      +0.231
-Hold WNS slow (ns)       +0.090      +0.090      +0.068      +0.170
-Hold WNS fast (ns)       +0.033      +0.040      -0.009      +0.028
-Clock fanout violations  5           0           0           0
-SRAM pin load violations 0           2           0           0
-Router violations        0           0           0           0
-Cells                    25,033      25,045      25,045      25,071
-=======================  ==========  ==========  ==========  ===========
+========================  ==========  ===========  ==========  ===========
+Extracted, final          First run   Clock split  DOUT moved  ECO mended
+========================  ==========  ===========  ==========  ===========
+Setup WNS slow (ns)       +0.250      +0.303       +0.184      +0.231
+Hold WNS slow (ns)        +0.090      +0.090       +0.068      +0.170
+Hold WNS fast (ns)        +0.033      +0.040       -0.009      +0.028
+Clock fanout violations   5           0            0           0
+SRAM pin load violations  0           2            0           0
+Router violations         0           0            0           0
+Cells                     25,033      25,045       25,045      25,071
+========================  ==========  ===========  ==========  ===========
 
 The first two runs had 0.05 ns of hold margin at global routing, the last
 two 0.1 ns. The last run, at global routing and after the ECO::

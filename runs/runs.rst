@@ -7,26 +7,40 @@ gates, on placement parasitics with ideal clocks. Overflow is the global
 router's estimate on the placed database. Area is the standard cells'
 (macros and partitions aside). A dash means not measured at that stage.
 
-===========  ===========================  =========  =======  ========  ========  ========  =====  ==========
-Level        Run                          Stage      WNS ns   TNS ns    Hold ns   Overflow  DRC    Area um2
-===========  ===========================  =========  =======  ========  ========  ========  =====  ==========
-echo_channel Chains ending in their band  placement  -0.052   -0.05     -0.242    --        --     424,983
-echo_channel Chains ending at their pins  placement  +0.046   0.00      -0.239    0         --     396,748
-echo_engine  Boundary logic free          placement  +0.131   0.00      -0.271    --        --     479,981
-echo_engine  Boundary logic in strips     placement  -0.001   -0.00     -0.271    --        --     481,553
-echo_engine  Boundary registers kept      placement  -0.007   -0.01     -0.269    0         --     495,992
-echo_channel ECO mended                   routed     +0.231   0.00      +0.028    0         0      431,501
-echo_channel Whole sign-off run           sign-off   +0.227   0.00      +0.039    --        0      431,912
-echo_engine  First route                  routed     -0.086   -0.09     +0.027    0         0      568,695
-===========  ===========================  =========  =======  ========  ========  ========  =====  ==========
+============  ============================  =========  =======  ========  ========  ========  =====  ==========
+Level         Run                           Stage      WNS ns   TNS ns    Hold ns   Overflow  DRC    Area um2
+============  ============================  =========  =======  ========  ========  ========  =====  ==========
+echo_channel  Chains ending in their band   placement  -0.052   -0.05     -0.242    --        --     424,983
+echo_channel  Chains ending at their pins   placement  +0.046   0.00      -0.239    0         --     396,748
+echo_engine   Boundary logic free           placement  +0.131   0.00      -0.271    --        --     479,981
+echo_engine   Boundary logic in strips      placement  -0.001   -0.00     -0.271    --        --     481,553
+echo_engine   Boundary registers kept       placement  -0.007   -0.01     -0.269    0         --     495,992
+echo_channel  ECO mended                    routed     +0.231   0.00      +0.028    0         0      431,501
+echo_channel  Whole sign-off run            sign-off   +0.227   0.00      +0.039    --        0      431,912
+echo_engine   First route                   routed     -0.086   -0.09     +0.027    0         0      568,695
+echo_engine   ECO buffers upsized           routed     +0.356   0.00      +0.075    0         0      568,294
+echo_engine   First sign-off, no DRC        sign-off   -0.025   --        +0.074    --        --     --
+echo_channel  Reset out of the gates        sign-off   +0.269   0.00      +0.012    --        0      423,230
+echo_channel  Register names, reset timed   sign-off   +0.276   0.00      +0.034    --        0      431,040
+echo_engine   Buffers stacked               routing    --       --        --        0         851    --
+echo_engine   Buffers side by side          routed     +0.112   0.00      +0.081    0         0      553,040
+echo_engine   Mended, sign-off              sign-off   +0.197   0.00      +0.081    --        --     553,040
+============  ============================  =========  =======  ========  ========  ========  =====  ==========
 
 The first row and the top's first two rows ran on earlier revisions of the
 RTL. The routed rows are on extracted parasitics after the clock tree: the
-flow's own report for "ECO mended" and "First route", and the sign-off
-command's figures for "Whole sign-off run" (hold at the fast corner is its
-worst over the three modes). The records are :doc:`channel_placement`,
-:doc:`top_placement` and :doc:`channel_route`. The top's first route has
-no record of its own yet, and no whole sign-off run.
+flow's own report for "ECO mended", "First route", "ECO buffers upsized"
+and "Buffers side by side", and the sign-off command's figures for the
+sign-off rows (hold is its worst over the three modes and corners). "Buffers
+stacked" was stopped in detailed routing, its DRC column giving the router's
+markers after 13 passes, and the top's sign-off row has no DRC figure, since
+its DRC had not finished. The records are "Channel partition, first
+placement", "Top level, first placement", "Channel partition, clock tree to
+GDS", "Top level, scan to GDS", "Sign-off runs on the routed levels",
+"Channel partition, reset and register names" and "Top level, buffers,
+clocks and sign-off".
+``runs/signoff.csv`` holds the figures of the passing sign-off runs, as
+``signoff run --record`` wrote them.
 
 The routed pictures below were cut down from the flow's report pictures by
 ``scripts/shrink_picture.py``.

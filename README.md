@@ -8,52 +8,58 @@ cell-averaging CFAR, times them with interpolated edges and a walk-correction
 table, and keeps up to four echo records and their waveform windows per shot.
 The top level (`echo_engine`) decodes the in-band command stream, merges the
 channels' records onto one 64-bit output stream, and holds the memory BIST
-controller. The design holds ten SRAMs and about 76,500 placed cells.
+controller. The design holds ten SRAMs and places about 120,000 cells.
 
 ![Top level routed with its four partitions](runs/echo_engine_route.png)
 
 ## Targets and results
 
-Bench figures are from the landing checks at commit f6e8de8 (`signoff run
---only lock,design,bench,mutants` at both levels). The partition's routed
-figures are from its first whole sign-off run (18:10, on the partition built
-by the flow committed in bbded70, extracted parasitics, all three modes at
-the slow, typical and fast corners). The top's figures are from the flow's
-own report on its first routed database, which has not had a sign-off run.
+The partition's figures are from its passing sign-off run on the flow of
+commit 6786914 (`signoff run signoff/echo_channel.toml --record`, recorded in
+`runs/signoff.csv`). The top's figures are from its first whole sign-off run,
+on the flow of commit 0562672, and the flat figures from
+`tests/own_checks.sh` on the same final databases. The records are in
+`runs/`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 0.22 ns uncertainty | slack >= 0 at 7.272 ns | partition +0.227 ns; top -0.086 ns (flow report) | partition sign-off; top route, bbded70 |
-| Hold, fast corner, 50 ps | slack >= 0 | partition +0.039 ns; top +0.027 ns (flow report) | as above |
-| Echo latency | 32 cycles | 27 cycles | bench `latency`, f6e8de8 |
-| Shot drain | 200 cycles | 171 cycles | bench `workload`, f6e8de8 |
-| BIST run, all ten SRAMs, both ports of the rings | 11,999 cycles | 5,131 cycles | bench `bist`, f6e8de8 |
-| Mutants caught, all modules / control | 85% / 70% | top 90% / 70%, partition 93% / 85% | f6e8de8 and partition sign-off |
-| Coverage, lines and branches | 90% | top 99.1% / 97.8%, partition 99.0% / 97.9% | f6e8de8 and partition sign-off |
-| Static IR drop per rail | 1.5% each level | partition 0.08% (ideal supplies on its TopMetal1 pins); top not run | partition sign-off |
-| DRC and LVS | clean | partition clean; top not run | partition sign-off |
-| Scan chains | at most 1,000 flops | 28 chains of 675 to 683 flops | top scan report, bbded70 |
-| Partition size estimate | 16,000 placed cells | 25,071 placed (TAPS = 6) | partition sign-off |
-| Top size estimate | 12,500 placed cells | 28,709 placed | top route, bbded70 |
-| Clock insertion / skew across levels | 5.1 / 0.6 ns | partition alone 1.04 to 1.48 ns; flat figure not measured yet | runs: "Channel partition, clock tree to GDS" |
+| Setup, slow corner, 5% OCV, 0.22 ns uncertainty | slack >= 0 at 7.272 ns | partition +0.276 ns; top +0.197 ns; flat across both levels +0.087 ns | partition sign-off; top sign-off; own flat timing |
+| Hold, fast corner, 50 ps | slack >= 0 | partition +0.034 ns; top +0.081 ns; flat +0.081 ns | as above |
+| Clock insertion, across both levels | 5.1 ns | 3.211 ns at the slow corner | own flat timing |
+| Clock skew, across both levels | 0.6 ns | 0.379 ns at the slow corner, 0.200 ns at the fast | own flat timing |
+| Echo latency | 32 cycles | 27 cycles | bench `latency` |
+| Shot drain | 200 cycles | 171 cycles | bench `workload` |
+| BIST run, all ten SRAMs, both ports of the rings | 11,999 cycles | 5,131 cycles | bench `bist` |
+| Mutants caught, all modules / control | 85% / 70% | top 93% / 70%, partition 100% / 90% | sign-off runs |
+| Coverage, lines and branches | 90% | 99.1% / 97.8% | top sign-off |
+| Static IR drop per rail | 1.5% each level | partition 0.08% (ideal supplies on its TopMetal1 pins); top 0.17% | sign-off runs |
+| DRC and LVS | clean | partition clean; top not finished (DRC over 85 minutes); LVS passed on the layout before the one-flop mend | sign-off runs |
+| Scan chains | at most 1,000 flops | 28 chains of 691 to 695 flops, all shifting in simulation | own scan shift |
+| Partition size | 16,000 placed cells (estimate) | 24,019 placed, ceiling 32,000 | own cell count |
+| Top size | 12,500 placed cells (estimate) | 24,370 placed, ceiling 25,000 | own cell count |
+| Partition utilization | 52% at the start | 51.9% at the start, 56.7% routed | own cell count |
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the reference model,
-the constraints and the flow are complete, and both levels are routed to
-GDS. The partition's whole sign-off run failed only the RTL comparison, the
-reset crossing check and the missing recorded figures, which stand in
-`signoff/pending`. The top level has not had a whole sign-off run yet, and
-its routed database misses setup by 0.086 ns on one path. The flat timing,
-scan shift and four-state netlist checks have not run on the final
-databases. Other open points:
+The partition is signed off (SIGNOFF PASS). The top is not signed off: its
+whole sign-off run passed the 26 checks that had finished when this was
+written, timing in every mode and corner included, but its DRC had not
+finished after 85 minutes, and LVS and the levels check wait for it
+(`signoff/pending`). The RTL is frozen
+at commit 0fff18b (see the specification, RTL freeze). Other open points:
 
+- The engine places 120,446 cells (24,370 of the top's own and 4 x 24,019),
+  against the plan's estimate of 76,500 (see the specification, Size). Both
+  locked ceilings hold.
 - Shots shorter than 16 words are not supported (see the specification,
   Shots).
-- Four BIST-internal mutants survive the bench, since they only show with a
-  faulty SRAM. The planted-fault runs in `tests/bist_fault` cover that kind.
-- The engine places about 129,000 cells, against the plan's estimate of
-  76,500 (see the specification, Size).
+- Top-level mutants are caught at exactly the bar (14 of 20 in control
+  logic). Of the survivors, three reset losses show only with a reset
+  shorter than a cycle, one needs a shot shorter than the specification
+  allows, one count bit is unreachable, and three BIST mutants need a
+  faulty SRAM. `tests/bist_fault` catches one of those three; its fault
+  model (a stuck bit on read) cannot show a lost write enable.
+- The stricter antenna deck has not been run on the merged GDS.
 
 ## Layout of the repository
 
@@ -65,6 +71,7 @@ databases. Other open points:
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and each level's settings |
 | `signoff/` | Sign-off configurations, locked limits and open items |
+| `scripts/` | The project's own checks, the floorplan check and the picture script |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
 
@@ -74,6 +81,17 @@ The flow needs Yosys (with read_slang), OpenROAD and OpenSTA, Verilator,
 Icarus Verilog, KLayout, Python 3, GNU make, the IHP SG13G2 PDK in
 `$PDK_ROOT/ihp-sg13g2` with its flow platform in `$FLOW_HOME`, and the
 `signoff` command, which is the project's sign-off.
+
+## Building and checking
+
+    make handoff NUM_THREADS=6    # both levels to GDS and their hand-off views
+    make signoff NUM_THREADS=6    # the above, then sign-off of both levels and the own checks
+    tests/own_checks.sh           # scan shift, four-state reset, flat timing, SRAM paths, cell count
+
+Every stage keeps its database under `build/flow/LEVEL/` and runs again only
+when the content of its inputs changes. Results repeat exactly at one
+thread count, which is part of each stage's key. The own checks cover only
+what `signoff` does not measure.
 
 ## Tests
 
