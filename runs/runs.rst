@@ -24,7 +24,7 @@ echo_channel  Reset out of the gates        sign-off   +0.269   0.00      +0.012
 echo_channel  Register names, reset timed   sign-off   +0.276   0.00      +0.034    --        0      431,040
 echo_engine   Buffers stacked               routing    --       --        --        0         851    --
 echo_engine   Buffers side by side          routed     +0.112   0.00      +0.081    0         0      553,040
-echo_engine   Mended, sign-off              sign-off   +0.197   0.00      +0.081    --        --     553,040
+echo_engine   Mended, sign-off              sign-off   +0.074   0.00      +0.080    --        0      553,040
 ============  ============================  =========  =======  ========  ========  ========  =====  ==========
 
 The first row and the top's first two rows ran on earlier revisions of the
@@ -33,8 +33,7 @@ flow's own report for "ECO mended", "First route", "ECO buffers upsized"
 and "Buffers side by side", and the sign-off command's figures for the
 sign-off rows (hold is its worst over the three modes and corners). "Buffers
 stacked" was stopped in detailed routing, its DRC column giving the router's
-markers after 13 passes, and the top's sign-off row has no DRC figure, since
-its DRC had not finished. The records are "Channel partition, first
+markers after 13 passes. The records are "Channel partition, first
 placement", "Top level, first placement", "Channel partition, clock tree to
 GDS", "Top level, scan to GDS", "Sign-off runs on the routed levels",
 "Channel partition, reset and register names" and "Top level, buffers,

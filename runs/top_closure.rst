@@ -117,24 +117,40 @@ Sign-off
 --------
 
 The whole sign-off run of the mended top (``signoff run
-signoff/echo_engine.toml --record``, eight parallel jobs) passed all 26
-checks that had finished when these records were written, among them
-setup and hold in every mode at the slow, typical and fast corners, slew
-and capacitance, equivalence, the RTL comparison, crossings, grid, macros,
-IR drop, power, gatesim, coverage and mutants. Its DRC had run for over 85
-minutes without finishing, and LVS and levels wait for it. The run before
-the mend, on the same layout but for the one resized flop, passed LVS
-(845 s) and failed only ``electrical``; its DRC was stopped unfinished
-when the mend went in.
+signoff/echo_engine.toml --record``, twelve parallel jobs, on the flow of
+0562672) ended in SIGNOFF PASS with 30 checks passed. Its DRC took 7,047 s,
+most of it in the kit's latch-up rules, which run flat on one core each::
+
+   PASS  lvs          11 of 11 items passed, 901 s
+   PASS  drc          3 of 3 items passed, 7047 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS echo_engine: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Two earlier whole runs did not finish. The first was stopped by the end of a
+working session after 105 minutes in DRC. The second was stopped on purpose
+when its LVS found no passing run of the partition's current GDS: the mend
+stage had streamed the partition again, so its GDS no longer matched the
+signed-off one although nothing in it had moved. The partition's whole run
+was repeated on that GDS first (SIGNOFF PASS, 28 passed, same figures).
+
+The worst setup path is an input budget, not a register path::
+
+   setup/func/slow_1p08V_125C: 0.073938 ns (at least 0), cmd_data[28] to u_command_decoder.cmd_errors[0]$_DFF_PN0_/D
+   recovery/func/slow_1p08V_125C: 0.19677 ns (at least 0), u_bist_controller.bist_hold$_DFF_PN0_/Q to u_boundary0.rec_ready$_DFF_PN0_/RESET_B
+
+The records before this run gave +0.197 ns as the top's setup slack. That
+figure was the recovery check, and is corrected here.
 
 ===========================  ============
 Top sign-off, mended         Figure
 ===========================  ============
-Setup slack (ns)             +0.197 (func, slow)
-Hold slack (ns)              +0.081 (shift, fast)
+Setup slack (ns)             +0.074 (func, slow)
+Hold slack (ns)              +0.080 (shift, fast)
 Static drop, VDD             0.17%
 Clock skew, flat (ns)        0.379 (own check)
-DRC, LVS, levels             not finished
+DRC, LVS, levels             clean
 ===========================  ============
 
-Not run: the stricter antenna deck on the merged GDS.
+The stricter antenna reading, run afterwards on this GDS, found one input of
+partition 0 over the limit (see "Input diodes and the stricter antenna
+reading").

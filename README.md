@@ -14,17 +14,15 @@ controller. The design holds ten SRAMs and places about 120,000 cells.
 
 ## Targets and results
 
-The partition's figures are from its passing sign-off run on the flow of
-commit 6786914 (`signoff run signoff/echo_channel.toml --record`, recorded in
-`runs/signoff.csv`). The top's figures are from its first whole sign-off run,
-on the flow of commit 0562672, and the flat figures from
-`tests/own_checks.sh` on the same final databases. The records are in
-`runs/`.
+Both levels' figures are from their passing sign-off runs on the flow of
+commit 0562672 (`signoff run signoff/NAME.toml --record`, recorded in
+`runs/signoff.csv`), and the flat figures from `tests/own_checks.sh` on the
+same final databases. The records are in `runs/`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 0.22 ns uncertainty | slack >= 0 at 7.272 ns | partition +0.276 ns; top +0.197 ns; flat across both levels +0.087 ns | partition sign-off; top sign-off; own flat timing |
-| Hold, fast corner, 50 ps | slack >= 0 | partition +0.034 ns; top +0.081 ns; flat +0.081 ns | as above |
+| Setup, slow corner, 5% OCV, 0.22 ns uncertainty | slack >= 0 at 7.272 ns | partition +0.276 ns; top +0.074 ns (input `cmd_data`); flat across both levels +0.087 ns | partition sign-off; top sign-off; own flat timing |
+| Hold, fast corner, 50 ps | slack >= 0 | partition +0.034 ns; top +0.080 ns; flat +0.081 ns | as above |
 | Clock insertion, across both levels | 5.1 ns | 3.211 ns at the slow corner | own flat timing |
 | Clock skew, across both levels | 0.6 ns | 0.379 ns at the slow corner, 0.200 ns at the fast | own flat timing |
 | Echo latency | 32 cycles | 27 cycles | bench `latency` |
@@ -33,7 +31,7 @@ on the flow of commit 0562672, and the flat figures from
 | Mutants caught, all modules / control | 85% / 70% | top 93% / 70%, partition 100% / 90% | sign-off runs |
 | Coverage, lines and branches | 90% | 99.1% / 97.8% | top sign-off |
 | Static IR drop per rail | 1.5% each level | partition 0.08% (ideal supplies on its TopMetal1 pins); top 0.17% | sign-off runs |
-| DRC and LVS | clean | partition clean; top not finished (DRC over 85 minutes); LVS passed on the layout before the one-flop mend | sign-off runs |
+| DRC and LVS | clean | clean at both levels | sign-off runs |
 | Scan chains | at most 1,000 flops | 28 chains of 691 to 695 flops, all shifting in simulation | own scan shift |
 | Partition size | 16,000 placed cells (estimate) | 24,019 placed, ceiling 32,000 | own cell count |
 | Top size | 12,500 placed cells (estimate) | 24,370 placed, ceiling 25,000 | own cell count |
@@ -41,11 +39,8 @@ on the flow of commit 0562672, and the flat figures from
 
 ## Status
 
-The partition is signed off (SIGNOFF PASS). The top is not signed off: its
-whole sign-off run passed the 26 checks that had finished when this was
-written, timing in every mode and corner included, but its DRC had not
-finished after 85 minutes, and LVS and the levels check wait for it
-(`signoff/pending`). The RTL is frozen
+Both levels are signed off (SIGNOFF PASS, the top with 30 checks and the
+partition with 28), and `signoff/pending` is empty. The RTL is frozen
 at commit 0fff18b (see the specification, RTL freeze). Other open points:
 
 - The engine places 120,446 cells (24,370 of the top's own and 4 x 24,019),
@@ -59,7 +54,10 @@ at commit 0fff18b (see the specification, RTL freeze). Other open points:
   allows, one count bit is unreachable, and three BIST mutants need a
   faulty SRAM. `tests/bist_fault` catches one of those three; its fault
   model (a stuck bit on read) cannot show a lost write enable.
-- The stricter antenna deck has not been run on the merged GDS.
+- The stricter antenna reading (the kit's deck with each gate judged by the
+  diodes joined at each metal step) finds the `scan_en` input of partition 0
+  at a ratio of 454 in this layout, and one net inside the partition at
+  200.5, against a limit of 200. The kit's deck as issued passes both.
 
 ## Layout of the repository
 
