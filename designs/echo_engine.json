@@ -61,6 +61,7 @@
       "+test=windows",
       "+test=stall",
       "+test=reset",
+      "+test=short_reset",
       "+test=clipped",
       "+test=boundary",
       "+test=random"

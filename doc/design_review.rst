@@ -65,7 +65,9 @@ came from routing the top and changed the floorplan.
      - Serious
      - Registers that drive SRAM enables take the reset synchronously. The
        table keeps its contents through a reset.
-     - Bench run ``reset`` (reset during a table load, then a table check)
+     - Bench runs ``reset`` (reset during a table load, then a table check)
+       and ``short_reset`` (pulses on ``rst_n`` shorter than a cycle, one
+       during a table load)
    * - R6
      - In BIST, capture still writes windows through port A during the
        port-B phase, so a good macro fails, and the framer sends March data

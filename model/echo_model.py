@@ -80,6 +80,8 @@ class Stimulus:
     rst_n: list
     bist_start: list
     commands: list = field(default_factory=list)
+    # edges before which rst_n pulses low for less than a clock period
+    reset_pulses: list = field(default_factory=list)
 
 
 def signed(value, bits):
@@ -325,6 +327,9 @@ def window_samples(corrected, base, length, start):
 def find_segments(stim):
     if stim.rst_n[0]:
         raise StimulusError("the stimulus must begin in reset")
+    pulses = set(stim.reset_pulses)
+    if any(not 0 < edge < stim.edges or not stim.rst_n[edge] for edge in pulses):
+        raise StimulusError("a reset pulse must fall before an edge with rst_n high")
     segments = []
     edge = 0
     dead_from = 0
@@ -332,9 +337,10 @@ def find_segments(stim):
         if not stim.rst_n[edge]:
             edge += 1
             continue
+        # a reset pulse before an edge ends the segment there, and that edge starts the next one
         release = edge
-        end = release
-        while end < stim.edges and stim.rst_n[end]:
+        end = release + 1
+        while end < stim.edges and stim.rst_n[end] and end not in pulses:
             end += 1
         segment = {
             "release": release, "offers_from": dead_from,

@@ -51,6 +51,7 @@ def new_run(edges, seed, ambient=100):
         "rst_n": [1] * edges,
         "bist": [0] * edges,
         "commands": [],
+        "pulses": [],
     }
 
 
@@ -58,6 +59,12 @@ def reset(run, edge, length=RESET_EDGES):
     for e in range(edge, edge + length):
         run["rst_n"][e] = 0
     return edge + length
+
+
+def pulse_reset(run, edge):
+    """rst_n low for part of the cycle before the edge, with no rising edge in reset."""
+    run["pulses"].append(edge)
+    return edge
 
 
 def mark_shots(run, first, count, spacing=SHOT):
@@ -142,7 +149,7 @@ def render(run):
                 state -= state >> shift
         samples.append(out)
     return model.Stimulus(run["edges"], samples, run["shot"], run["ready"], run["rst_n"],
-                          run["bist"], run["commands"])
+                          run["bist"], run["commands"], run["pulses"])
 
 
 def walk_table(variant):
@@ -497,7 +504,7 @@ def words_before(run, words, edge, deadline):
     for count in range(len(words), 0, -1):
         trial = run["commands"] + [(w, edge) for w in words[:count]]
         stim = model.Stimulus(run["edges"], None, run["shot"], run["ready"], run["rst_n"],
-                              run["bist"], trial)
+                              run["bist"], trial, run["pulses"])
         try:
             schedule = model.schedule_commands(stim, model.find_segments(stim))
         except model.StimulusError:
@@ -556,6 +563,75 @@ def check_reset(expected, info):
     assert all(e["correction"] == 0 for e in middle["echoes"] if e["shot"] == 0)
     assert any(e["correction"] != 0 for e in middle["echoes"] if e["shot"] == 1)
     assert len(results[2]["shots"]) == 2
+
+
+def short_reset():
+    """Reset pulses shorter than a clock period while records and windows leave (R5)."""
+    starts = [400, 400 + SHOT]
+    first_pulse = starts[1] + 60
+    second = [first_pulse + model.ADC_AFTER_RELEASE + k * SHOT for k in range(3)]
+    second_pulse = second[2] + 322
+    third = [second_pulse + model.ADC_AFTER_RELEASE + 40 + k * SHOT for k in range(2)]
+    run = new_run(third[-1] + SHOT + 420, seed=12)
+    rng = random.Random(112)
+
+    reset(run, 0)
+    offer(run, table_packet(4, walk_table(60)), RESET_EDGES)
+    offer(run, register_packet(4, SCALE_FOR_CLIPS + [("cfar_offset", 230), ("peak_shift", 3)]),
+          RESET_EDGES)
+    mark_shots(run, starts[0], 2)
+
+    # pulse while the windows of shot 0 and the first records of shot 1 leave, with a word held
+    for channel in range(4):
+        for k in range(4):
+            echo(run, channel, starts[0], 1252 + 28 * k + 3 * channel, 420 + 60 * k, 2)
+        echo(run, channel, starts[1], 20 + 8 * channel, 600, 2)
+    scatter_echoes(run, starts[0], range(4), (1, 2), rng, last=1000)
+    for edge in range(first_pulse - 3, first_pulse + 1):
+        run["ready"][edge] = 0
+    pulse_reset(run, first_pulse)
+
+    # shot marker and commands at the first edges that take them
+    mark_shots(run, second[0], 3)
+    offer(run, table_packet(4, walk_table(61)), first_pulse)
+    offer(run, register_packet(4, SCALE_FOR_CLIPS), first_pulse)
+    offer(run, [shot_number_command(200)], second[0] + 300)
+    offer(run, register_packet(4, [("window_enable", 0)]), second[1] + 300)
+    for start in second:
+        scatter_echoes(run, start, range(4), (2, 3), rng, last=520)
+
+    # pulse in mid-shot as four records leave and a table packet is being loaded
+    for channel in range(4):
+        echo(run, channel, second[2], 580 + 6 * channel, 550, 2)
+    loading = second[2] + 200
+    partial = words_before(run, table_packet(4, walk_table(62)), loading, second_pulse)
+    offer(run, partial, loading)
+    pulse_reset(run, second_pulse)
+
+    # after the second pulse: reset configuration, no active table, shot numbers from 0
+    mark_shots(run, third[0], 2)
+    for start in third:
+        scatter_echoes(run, start, range(4), (1, 3), rng)
+    return run, {"flags": 0, "pulses": (first_pulse, second_pulse), "partial": len(partial)}
+
+
+def check_short_reset(expected, info):
+    results = expected["results"]
+    segments = expected["segments"]
+    assert len(results) == 3
+    assert [s["release"] for s in segments[1:]] == list(info["pulses"])
+    assert 0 < info["partial"] < 129
+    middle = results[1]
+    assert middle["shots"][0]["edge"] == segments[1]["adc_from"]
+    assert [s["number"] for s in middle["shots"]] == [0, 200, 201]
+    assert all(e["correction"] == 0 for e in middle["echoes"] if e["shot"] == 0)
+    assert any(e["correction"] != 0 for e in middle["echoes"] if e["shot"] == 1)
+    late = [e for e in middle["echoes"] if e["shot"] == 2 and e["start"] >= 2 * 280]
+    assert len(late) == 4 and not any(e["window"] for e in late), late
+    last = results[2]
+    assert [s["number"] for s in last["shots"]] == [0, 1]
+    assert last["echoes"] and all(e["correction"] == 0 for e in last["echoes"])
+    assert all(len(group) > 0 for group in last["windows"])
 
 
 def clipped():
@@ -710,6 +786,7 @@ RUNS = {
     "windows": (windows, check_windows),
     "stall": (stall, check_stall),
     "reset": (reset_run, check_reset),
+    "short_reset": (short_reset, check_short_reset),
     "clipped": (clipped, check_clipped),
     "boundary": (boundary, check_boundary),
     "random": (random_run, check_random),
@@ -745,8 +822,9 @@ def case_files(stim, expected, info):
             high = stim.samples[channel][2 * edge + 1]
             value |= (low | (high << 10)) << (20 * channel)
         adc.append(value)
+    pulses = set(stim.reset_pulses)
     control = [stim.ready[e] | (stim.rst_n[e] << 1) | (stim.bist_start[e] << 2)
-               for e in range(stim.edges)]
+               | ((e in pulses) << 3) for e in range(stim.edges)]
     params = [stim.edges, len(records), len(headers), len(windows), len(commands), len(latency),
               info["flags"], 0]
     return {

@@ -118,3 +118,29 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "the reset pin drives the resets directly while test_mode is 1"
+
+# BIST runs with stuck SRAM cells. This bench reaches into the kit's SRAM models to place
+# the faults, so it stands apart from the design's own bench and runs on the RTL only.
+# Like the design's bench, it needs the top's RTL around the partition.
+[[extra_bench]]
+top = "stuck_cell_tb"
+files = [
+  "rtl/common/reset_sync.sv",
+  "rtl/top/command_decoder.sv",
+  "rtl/top/echo_merger.sv",
+  "rtl/top/output_framer.sv",
+  "rtl/top/window_reader.sv",
+  "rtl/top/bist_controller.sv",
+  "rtl/top/buffer_sram.sv",
+  "rtl/top/buffer_fifo.sv",
+  "rtl/top/channel_boundary.sv",
+  "rtl/top/echo_engine.sv",
+  "tb/echo_engine_tb.sv",
+  "tb/stuck_cell_tb.sv",
+]
+plusargs = [
+  "+test=bist +bist_expect=0ff +stuck_cell=u_walk_corrector +stuck_read_a=u_window_capture",
+  "+test=bist +bist_expect=3f0 +stuck_read_b=u_window_capture +stuck_cell=u_output_framer",
+  "+test=bist +bist_expect=004 +stuck_cell=u_channel2.u_walk_corrector",
+  "+test=bist +bist_expect=020 +stuck_read_b=u_channel1.u_window_capture",
+]

@@ -449,6 +449,17 @@ module echo_engine_tb;
       fail($sformatf("unknown control output: cmd_ready %b echo_valid %b echo_last %b bist_done %b bist_fail %b",
                      cmd_ready, echo_valid, echo_last, bist_done, bist_fail));
 
+    // A reset pulse since the last edge ends the segment, and this edge is the first after it
+    if (ctl_file[edge_index][3] && previous_rst_n) begin
+      if (bist_running)
+        $display("edge %0d: reset pulse ends the BIST run", edge_index);
+      next_segment("reset pulse");
+      bist_running = 1'b0;
+      bist_result_valid = 1'b0;
+      hold_pending = 1'b0;
+      previous_rst_n = 1'b0;
+    end
+
     // Reset entry and release
     if (!rst_n) begin
       if (previous_rst_n && ever_released) begin
@@ -569,6 +580,17 @@ module echo_engine_tb;
     if (edge_index % 50000 == 0 && edge_index > 0)
       $display("edge %0d: %0d records, %0d headers, %0d window words, %0d command words checked", edge_index,
                total_records, total_headers, total_windows, command_index);
+  endtask
+
+  // Pulse rst_n low within the low phase of the clock, so that no rising edge sees it low
+  task automatic pulse_reset(input int edge_index);
+    #(half_period / 2.0);
+    $display("edge %0d: rst_n pulses low for a quarter period, echo_valid %b echo_ready %b", edge_index, echo_valid,
+             echo_ready);
+    rst_n = 1'b0;
+    #(half_period / 4.0);
+    rst_n = 1'b1;
+    #(half_period / 4.0);
   endtask
 
   // Final checks of the last segment and the figures
@@ -731,7 +753,10 @@ module echo_engine_tb;
 
     for (int edge_index = 0; edge_index < run_edges; edge_index++) begin
       apply_inputs(edge_index);
-      #(half_period);
+      if (ctl_file[edge_index][3])
+        pulse_reset(edge_index);
+      else
+        #(half_period);
       check_edge(edge_index);
       clk = 1'b1;
       #(half_period);

@@ -134,6 +134,20 @@ def test_record_buffer_overflow():
     assert result["kept"][11] == [2, 2, 2, 1] and result["kept"][12] == [0] * 4
 
 
+def test_reset_pulse_starts_segment():
+    # rst_n low at edges 0 to 7, then a pulse before edge 20 that no edge sees
+    stim = model.Stimulus(40, None, [0] * 40, [1] * 40, [0] * 8 + [1] * 32, [0] * 40, [], [20])
+    segments = model.find_segments(stim)
+    assert [(s["release"], s["end"]) for s in segments] == [(8, 20), (20, 40)]
+    assert (segments[1]["adc_from"], segments[1]["cmd_from"]) == (24, 25)
+    stim.reset_pulses = [5]
+    try:
+        model.find_segments(stim)
+    except model.StimulusError:
+        return
+    raise AssertionError("a pulse inside the reset was taken")
+
+
 def commands(words, edges):
     kinds = model.parse_commands(words)
     return [dict(kind, word=word, latest=edge, earliest=edge, order=order)
