@@ -13,9 +13,9 @@ set dbu [$block getDbUnitsPerMicron]
 # the gates and wires inside it that share these nets.
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diodes 0
-proc add_diode {net x y} {
+proc add_diode {net x y {prefix partition_diode}} {
   global block diode_master diodes
-  set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
+  set diode [odb::dbInst_create $block $diode_master ${prefix}_$diodes]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
@@ -47,10 +47,27 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set partition_diodes $diodes
+
+# Put a diode inside the core beside each input pin of the level. A parent level
+# routes long wires to these pins, and the abstract carries no wire inside, so the
+# diode must sit here: a parent's own diode can land far from the pin (a partition
+# against the core's edge has no rows on that side)
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 4 * $dbu)}]
+  add_diode $net $x $y port_diode
+}
+set port_diodes [expr {$diodes - $partition_diodes}]
+
 if {$diodes} {
   global_connect
   detailed_placement
-  puts "Placed $diodes diodes at partition pins"
+  puts "Placed $partition_diodes diodes at partition pins and $port_diodes at input pins"
 }
 
 # Route with less room on the lower layers, which the router's pin access crowds
@@ -101,7 +118,8 @@ puts $summary [format "setup_tns_ns %.2f" [expr {1e9 * [sta::total_negative_slac
 puts $summary [format "hold_slow_wns_ns %.3f" [expr {1e9 * [sta::worst_slack_scene $slow min]}]]
 puts $summary [format "hold_fast_wns_ns %.3f" [expr {1e9 * [sta::worst_slack_scene $fast min]}]]
 puts $summary "overflow_edges $overflow"
-puts $summary "partition_diodes $diodes"
+puts $summary "partition_diodes $partition_diodes"
+puts $summary "port_diodes $port_diodes"
 close $summary
 puts [format "Setup at slow: WNS %.3f ns, TNS %.2f ns. Hold at slow: WNS %.3f ns. Hold at fast: WNS %.3f ns" \
   [expr {1e9 * [sta::worst_slack_scene $slow max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $slow max]}] \

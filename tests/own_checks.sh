@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-all_checks=(sram_paths cell_count reset_four_state scan_shift flat_timing)
+all_checks=(sram_paths cell_count reset_four_state scan_shift flat_timing strict_antenna)
 
 # Take the netlists and databases of a stage: final for sign-off, place or synth before
 stage=final
@@ -82,6 +82,13 @@ check_scan_shift() {
 check_flat_timing() {
     [ "$stage" = final ] || { echo "flat_timing needs the final netlists and parasitics"; return 1; }
     sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl
+}
+
+# The kit's antenna deck judges a gate with the diodes that the net has reached at each
+# metal step, on the merged GDS of the top, partitions included
+check_strict_antenna() {
+    [ "$stage" = final ] || { echo "strict_antenna needs the final GDS"; return 1; }
+    python3 scripts/checks/strict_antenna.py build/flow/$top/final.gds $top
 }
 
 passed=0
