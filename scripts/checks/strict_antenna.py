@@ -65,7 +65,9 @@ def main():
     kit_deck = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc"
     if not kit_deck.is_file():
         fail(f"kit deck {kit_deck} is missing")
-    out = Path(arguments.out) / arguments.top
+    # KLayout takes a relative report path from the GDS's folder
+    gds = gds.resolve()
+    out = Path(arguments.out).resolve() / arguments.top
     out.mkdir(parents=True, exist_ok=True)
     deck, report, log = out / "strict.drc", out / "antenna.lyrdb", out / "antenna.log"
     report.unlink(missing_ok=True)
