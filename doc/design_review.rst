@@ -8,7 +8,8 @@ test or run that covers the case. A case marked open has no covering test
 or run yet. Cases R1 to R11 came from the first review. Cases S1 to S5
 came from a second reading of the plan, and each was settled in the
 specification and the reference model before the RTL was written. Case F1
-came from routing the top and changed the floorplan.
+came from routing the top and changed the floorplan. Case F2 came from a
+stricter reading of the kit's antenna deck on the signed-off top.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +172,14 @@ came from routing the top and changed the floorplan.
      - The two buffers stand side by side against the north edge, pins
        south, with the clock, command and echo pins between them.
      - Top routing runs, "Top level, buffers, clocks and sign-off"
+   * - F2
+     - Partition 0's west pins face the core's margin, which holds no rows,
+       so the top's diode for each of them is legalized far from the pin.
+       Its ``scan_en`` input read an antenna ratio of 454 at Metal4, against
+       200, once each gate counts only the diodes joined by its metal step.
+     - Serious
+     - Each level places a diode beside each of its input pins inside its
+       own core, and the partition's LEF gives every pin the gate and
+       diffusion areas behind it.
+     - Own check ``strict_antenna``, "Input diodes and the stricter antenna
+       reading"

@@ -18,7 +18,10 @@ Views
 View        Contents
 ==========  ==================================================================
 GDS         The routed layout, with the partitions' layouts merged in
-LEF         An abstract with pins, blockages and the TopMetal2 supply straps
+LEF         An abstract with pins, blockages and the TopMetal2 supply straps.
+            Each pin gives the gate and diffusion areas behind it
+            (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), and every input has
+            a diode of its own beside the pin
 Liberty     One file per corner (slow 1.08 V 125 C, typical, fast 1.32 V
             -40 C), each written in a session with that corner alone
 Netlist     The final Verilog netlist, with scan and the SRAM macros

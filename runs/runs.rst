@@ -25,6 +25,8 @@ echo_channel  Register names, reset timed   sign-off   +0.276   0.00      +0.034
 echo_engine   Buffers stacked               routing    --       --        --        0         851    --
 echo_engine   Buffers side by side          routed     +0.112   0.00      +0.081    0         0      553,040
 echo_engine   Mended, sign-off              sign-off   +0.074   0.00      +0.080    --        0      553,040
+echo_channel  Input diodes                  sign-off   +0.218   0.00      +0.034    --        0      431,490
+echo_engine   Input diodes                  sign-off   +0.261   0.00      +0.082    --        0      555,284
 ============  ============================  =========  =======  ========  ========  ========  =====  ==========
 
 The first row and the top's first two rows ran on earlier revisions of the
@@ -36,8 +38,8 @@ stacked" was stopped in detailed routing, its DRC column giving the router's
 markers after 13 passes. The records are "Channel partition, first
 placement", "Top level, first placement", "Channel partition, clock tree to
 GDS", "Top level, scan to GDS", "Sign-off runs on the routed levels",
-"Channel partition, reset and register names" and "Top level, buffers,
-clocks and sign-off".
+"Channel partition, reset and register names", "Top level, buffers,
+clocks and sign-off" and "Input diodes and the stricter antenna reading".
 ``runs/signoff.csv`` holds the figures of the passing sign-off runs, as
 ``signoff run --record`` wrote them.
 

@@ -15,26 +15,27 @@ controller. The design holds ten SRAMs and places about 120,000 cells.
 ## Targets and results
 
 Both levels' figures are from their passing sign-off runs on the flow of
-commit 0562672 (`signoff run signoff/NAME.toml --record`, recorded in
-`runs/signoff.csv`), and the flat figures from `tests/own_checks.sh` on the
-same final databases. The records are in `runs/`.
+commit 16cf7c4, which gives every input pin its own diode (`signoff run
+signoff/NAME.toml --record`, recorded in `runs/signoff.csv`), and the flat
+figures from `tests/own_checks.sh` on the same final databases. The records
+are in `runs/`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 0.22 ns uncertainty | slack >= 0 at 7.272 ns | partition +0.276 ns; top +0.074 ns (input `cmd_data`); flat across both levels +0.087 ns | partition sign-off; top sign-off; own flat timing |
-| Hold, fast corner, 50 ps | slack >= 0 | partition +0.034 ns; top +0.080 ns; flat +0.081 ns | as above |
-| Clock insertion, across both levels | 5.1 ns | 3.211 ns at the slow corner | own flat timing |
-| Clock skew, across both levels | 0.6 ns | 0.379 ns at the slow corner, 0.200 ns at the fast | own flat timing |
+| Setup, slow corner, 5% OCV, 0.22 ns uncertainty | slack >= 0 at 7.272 ns | partition +0.218 ns; top +0.261 ns; flat across both levels +0.261 ns | partition sign-off; top sign-off; own flat timing |
+| Hold, fast corner, 50 ps | slack >= 0 | partition +0.034 ns; top +0.082 ns; flat +0.053 ns | as above |
+| Clock insertion, across both levels | 5.1 ns | 3.194 ns at the slow corner | own flat timing |
+| Clock skew, across both levels | 0.6 ns | 0.390 ns at the slow corner, 0.196 ns at the fast | own flat timing |
 | Echo latency | 32 cycles | 27 cycles | bench `latency` |
 | Shot drain | 200 cycles | 171 cycles | bench `workload` |
 | BIST run, all ten SRAMs, both ports of the rings | 11,999 cycles | 5,131 cycles | bench `bist` |
-| Mutants caught, all modules / control | 85% / 70% | top 93% / 70%, partition 100% / 90% | sign-off runs |
+| Mutants caught, all modules / control | 85% / 70% | top 93% / 80%, partition 100% / 95% (own bench alone: top 93% / 70%, partition 100% / 90%) | sign-off runs |
 | Coverage, lines and branches | 90% | 99.1% / 97.8% | top sign-off |
-| Static IR drop per rail | 1.5% each level | partition 0.08% (ideal supplies on its TopMetal1 pins); top 0.17% | sign-off runs |
+| Static IR drop per rail | 1.5% each level | partition 0.09% (ideal supplies on its TopMetal1 pins); top 0.13% | sign-off runs |
 | DRC and LVS | clean | clean at both levels | sign-off runs |
 | Scan chains | at most 1,000 flops | 28 chains of 691 to 695 flops, all shifting in simulation | own scan shift |
 | Partition size | 16,000 placed cells (estimate) | 24,019 placed, ceiling 32,000 | own cell count |
-| Top size | 12,500 placed cells (estimate) | 24,370 placed, ceiling 25,000 | own cell count |
+| Top size | 12,500 placed cells (estimate) | 24,440 placed, ceiling 25,000 | own cell count |
 | Partition utilization | 52% at the start | 51.9% at the start, 56.7% routed | own cell count |
 
 ## Status
@@ -43,21 +44,32 @@ Both levels are signed off (SIGNOFF PASS, the top with 30 checks and the
 partition with 28), and `signoff/pending` is empty. The RTL is frozen
 at commit 0fff18b (see the specification, RTL freeze). Other open points:
 
-- The engine places 120,446 cells (24,370 of the top's own and 4 x 24,019),
+- The engine places 120,516 cells (24,440 of the top's own and 4 x 24,019),
   against the plan's estimate of 76,500 (see the specification, Size). Both
   locked ceilings hold.
 - Shots shorter than 16 words are not supported (see the specification,
   Shots).
-- Top-level mutants are caught at exactly the bar (14 of 20 in control
-  logic). Of the survivors, three reset losses show only with a reset
-  shorter than a cycle, one needs a shot shorter than the specification
-  allows, one count bit is unreachable, and three BIST mutants need a
-  faulty SRAM. `tests/bist_fault` catches one of those three; its fault
-  model (a stuck bit on read) cannot show a lost write enable.
-- The stricter antenna reading (the kit's deck with each gate judged by the
-  diodes joined at each metal step) finds the `scan_en` input of partition 0
-  at a ratio of 454 in this layout, and one net inside the partition at
-  200.5, against a limit of 200. The kit's deck as issued passes both.
+- Mutants: the top catches 16 of 20 in control logic and the partition 19
+  of 20, counting the stuck-cell bench (`tb/stuck_cell_tb.sv`), which
+  writes a stuck bit into one SRAM model's array so that BIST must name
+  that SRAM. A second bench does not count at a release, where the design's
+  own bench alone gives the top's control logic 14 of 20, exactly the bar.
+  Of the top's survivors, three lost resets cannot show in functional mode,
+  since each register reloads every cycle from a register under the same
+  reset and the engine stays in reset for five edges after `rst_n` rises
+  (the `short_reset` case, with pulses shorter than a cycle, passes with
+  them). One needs a shot shorter than the specification allows, one count
+  bit is unreachable (at most four records a shot), and one read enable
+  changes only while its SRAM is disabled. The partition's survivor raises
+  the echo latency from 27 to 28 cycles, within the 32 of the
+  specification.
+- The stricter antenna reading (`tests/own_checks.sh strict_antenna`, the
+  kit's deck with each gate judged by the diodes joined at each metal step)
+  fails on one gate inside the partition's window ring SRAM, behind
+  `A_DIN[17]`, at a ratio of 209.5 against 200. The router's check leaves
+  out the SRAM pin's own Metal2 and reads 188.8. The kit's deck as issued
+  passes it. The `scan_en` input of partition 0, at 454 before every input
+  got its own diode, now passes.
 
 ## Layout of the repository
 
@@ -84,7 +96,7 @@ Icarus Verilog, KLayout, Python 3, GNU make, the IHP SG13G2 PDK in
 
     make handoff NUM_THREADS=6    # both levels to GDS and their hand-off views
     make signoff NUM_THREADS=6    # the above, then sign-off of both levels and the own checks
-    tests/own_checks.sh           # scan shift, four-state reset, flat timing, SRAM paths, cell count
+    tests/own_checks.sh           # scan shift, four-state reset, flat timing, SRAM paths, cell count, strict antenna
 
 Every stage keeps its database under `build/flow/LEVEL/` and runs again only
 when the content of its inputs changes. Results repeat exactly at one
