@@ -30,7 +30,7 @@ are in `runs/`.
 | Shot drain | 200 cycles | 171 cycles | bench `workload` |
 | BIST run, all ten SRAMs, both ports of the rings | 11,999 cycles | 5,131 cycles | bench `bist` |
 | Mutants caught, all modules / control | 85% / 70% | top 93% / 80%, partition 100% / 95% (own bench alone: top 93% / 70%, partition 100% / 90%) | sign-off runs |
-| Coverage, lines and branches | 90% | 99.1% / 97.8% | top sign-off |
+| Coverage, lines and branches | 90% | 99.1% / 97.8% by the design's own bench (99.2% / 98.0% with the stuck-cell bench) | top sign-off |
 | Static IR drop per rail | 1.5% each level | partition 0.09% (ideal supplies on its TopMetal1 pins); top 0.13% | sign-off runs |
 | DRC and LVS | clean | clean at both levels | sign-off runs |
 | Scan chains | at most 1,000 flops | 28 chains of 691 to 695 flops, all shifting in simulation | own scan shift |
@@ -76,7 +76,7 @@ at commit 0fff18b (see the specification, RTL freeze). Other open points:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the partition (`rtl/channel`), the top (`rtl/top`) and shared wrappers (`rtl/common`) |
-| `tb/` | Self-checking top-level testbench |
+| `tb/` | Self-checking top-level testbench, and the stuck-cell BIST bench around it |
 | `model/` | Reference model and the generator of `tests/cases` |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and each level's settings |
