@@ -362,7 +362,7 @@ At the first synthesis the matched filter's tap count was set to bring the
 partition nearest its estimate of 16,000 placed cells. With eight taps the
 partition synthesized to 22,254 cells, and six taps save about 1,200, so
 TAPS is 6. The routed partition holds 24,019 cells and the routed top
-24,370 of its own, 120,446 for the engine, against the estimate of 76,500
+24,440 of its own, 120,516 for the engine, against the estimate of 76,500
 (fill, taps and antenna diodes left out). The echo timer's two pipelined
 dividers and the delay lines of the filter and CFAR windows account for
 most of the difference, with the hold cells on the SRAM inputs and the
