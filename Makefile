@@ -96,7 +96,8 @@ flow_sdcs = constraints/$(1)/flow.sdc constraints/$(1)/func.sdc
 
 # Stage rules for one level: $(1) design, $(2) build folder, $(3) files that every
 # stage of the level reads besides its own script, config and constraints, $(4) its
-# SRAMs, $(5) and $(6) the partitions' abstracts and layouts, $(7) their scan chains
+# SRAMs, $(5) and $(6) the partitions' abstracts and layouts, $(7) their scan chains, $(8) the
+# stage that the final one starts from (final_from in the level's settings)
 define level_rules
 $(2)/synth.key: FORCE
 	@flow/stage_key.sh $$@ flow/synth.tcl $(call sections,$(1),Design Synthesis) flow/design_files.py designs/$(1).json \
@@ -137,7 +138,10 @@ $(2)/eco.key: $(2)/route.odb $(3) FORCE
 $(2)/mend.key: $(2)/eco.odb $(3) FORCE
 	@flow/stage_key.sh $$@ flow/mend.tcl flow/extract.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Routing ECO Extraction) $(call flow_sdcs,$(1)) $$< $(3) $(SETTINGS)
 
-$(2)/final.key: $(2)/mend.odb $(3) FORCE
+$(2)/closure.key: $(2)/mend.odb $(3) FORCE
+	@flow/stage_key.sh $$@ flow/closure.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Routing ECO Extraction Closure) $(call flow_sdcs,$(1)) $$< $(3) $(SETTINGS)
+
+$(2)/final.key: $(2)/$(8).odb $(3) FORCE
 	@flow/stage_key.sh $$@ flow/final.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Routing Extraction Final Report) $(call flow_sdcs,$(1)) $$< $(3) $(SETTINGS)
 
 $(2)/report.key: $(2)/place.odb $(3) FORCE
@@ -221,9 +225,9 @@ $(2)/handoff/$(1).gds: $(2)/final.gds
 	cp $$< $$@
 endef
 
-$(eval $(call level_rules,echo_channel,$(CHANNEL),,$(CHANNEL_MACROS),,,))
+$(eval $(call level_rules,echo_channel,$(CHANNEL),,$(CHANNEL_MACROS),,,,mend))
 $(eval $(call level_rules,echo_engine,$(TOP),$(PARTITION_VIEWS) $(CHANNEL)/reports/scan_order.txt,$(TOP_MACROS),\
-	$(CHANNEL)/handoff/echo_channel.lef,$(CHANNEL)/final.gds,$(CHANNEL)/handoff/echo_channel_scan.stil))
+	$(CHANNEL)/handoff/echo_channel.lef,$(CHANNEL)/final.gds,$(CHANNEL)/handoff/echo_channel_scan.stil,closure))
 
 # The partition's chain order, which the top's stitching reads
 $(CHANNEL)/reports/scan_order.txt: $(CHANNEL)/place_gp.odb

@@ -1,7 +1,7 @@
 # Fill and final database
 
 source flow/open.tcl
-open_database mend.odb
+open_database $final_from.odb
 set ::clock_tree_built 1
 load_constraints
 set block [ord::get_db_block]
@@ -87,7 +87,7 @@ puts $summary [format "macro_area_um2 %.0f" $macro_area]
 puts $summary [format "core_area_um2 %.0f" $core_area]
 puts $summary [format "utilization %.3f" [expr {($cell_area + $macro_area) / $core_area}]]
 puts $summary "antenna_violations [check_antennas -report_file $build/reports/final_antennas.txt]"
-set handle [open $build/reports/mend_drc.rpt]
+set handle [open $build/reports/${final_from}_drc.rpt]
 puts $summary "router_violations [regexp -all -line {^violation type} [read $handle]]"
 close $handle
 close $summary

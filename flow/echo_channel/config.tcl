@@ -135,6 +135,8 @@ set eco_reroute_macro_pins 0
 set rc_scale {slow 1.12 fast 0.88}
 
 # Final
+# The stage that the final database starts from
+set final_from mend
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Report

@@ -148,11 +148,25 @@ set eco_buffer sg13g2_buf_4
 # Route the SRAM pins' nets again in the ECO, since the top's window buffer lost a pin's access point without it
 set eco_reroute_macro_pins 1
 
+# Closure
+# The kit's limit on a gate's cumulative metal ratio without a diode (Ant.b)
+set antenna_limit 200
+# Farthest that a diode may sit from the gate that it guards, in um
+set closure_diode_reach 25
+# Half width of the window around each new diode whose cells may move to make room, in um
+set closure_diode_window 25
+# Hold margin on the extracted wires, the delay cell for it, and the setup room it needs
+set closure_hold_margin 0.08
+set closure_hold_cell sg13g2_dlygate4sd1_1
+set closure_hold_cell_room 0.5
+
 # Extraction
 # Capacitance scale of each corner on the rules' nominal values, as sign-off reads them
 set rc_scale {slow 1.12 fast 0.88}
 
 # Final
+# The stage that the final database starts from
+set final_from closure
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Report
