@@ -6,8 +6,8 @@ started, by working concrete cases through it. Each fault below was shown
 with a failing case, and the plan was fixed. Cases R1 to R11 came from the
 first review, and cases S1 to S5 from a second reading of the plan, each
 settled in the specification and the reference model before the RTL was
-written. Cases F1 to F4 came later from layout runs; F1 to F3 changed the
-floorplan or the flow, and F4 is still open.
+written. Cases F1 to F4 came later from layout runs, and each changed
+the floorplan or the flow.
 
 The last column names what covers each case, as the repository names it:
 bench cases by their ``+test`` name (``tests/cases``), unit tests by their
@@ -214,7 +214,7 @@ column says so.
        every net into its input pins, clock pins aside.
      - Own check ``strict_antenna`` on the layout of 18ea01c: 0 markers
        in the partition, and no SRAM pin among the top's markers (see
-       F4). Run record "Input diodes and the stricter antenna reading" for
+       F4); on the layout of 8a7a78c, 0 markers at both levels. Run record "Input diodes and the stricter antenna reading" for
        the failing case, and "Closure under the locked outline" for the
        fix
    * - F4
@@ -225,9 +225,16 @@ column says so.
        against 200 in the stricter reading of the top's GDS, while the
        router's check passes them.
      - Serious
-     - Not fixed. The diode must stay within a few rows of its gate, or a
-       diode must be added beside each such hold cell, and the top routed
-       and signed off again.
-     - Own check ``strict_antenna``, which fails on the top's GDS of
-       18ea01c (38 markers on six gate shapes of four cells). Run record "Closure under the
-       locked outline"
+     - The closure stage on the routed top puts a diode beside each gate
+       that a partition output drives where the router's reading, up to
+       the first metal step that it credits with the partition pin's
+       diffusion, is within the antenna margin of the limit and no diode
+       sits within 25 um, and beside any other gate read within the
+       margin where no diffusion guards it (this also covers the two
+       ``nor2b_1`` gates, on a net read at 199.9). The top was routed and
+       signed off again.
+     - Own check ``strict_antenna``, which failed on the top's GDS of
+       18ea01c (38 markers on six gate shapes of four cells) and passes
+       on the layout of 8a7a78c (0 markers at both levels). Run records
+       "Closure under the locked outline" and "Closure ECO on the routed
+       top"

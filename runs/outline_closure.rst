@@ -249,11 +249,13 @@ What limits each timing class, from the worst-path excerpt
 
 The partition moved inside its outline as the goal asks (the same die and
 core, 52.4% at the start). The top's hold and the strict antenna reading
-got worse on this layout, and both are open with their causes above. The
+got worse on this layout, and both were open with their causes above;
+the run record "Closure ECO on the routed top" closes both, and corrects
+the pins of the two ``nor2b_1`` gates (``A``, not ``B_N``). The
 routed pictures of both levels are below.
 
 .. image:: echo_channel_route.png
    :alt: Routed channel partition, flow of 18ea01c
 
-.. image:: echo_engine_route.png
+.. image:: echo_engine_route_18ea01c.png
    :alt: Routed top level with its four partitions, flow of 18ea01c
