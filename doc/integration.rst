@@ -8,8 +8,11 @@ north edge facing the host-side packer, and its test pins on the west
 edge. Port behaviour is given in the interface document, and these notes
 cover what you need to place the block, feed it, clock it and test it.
 
-The figures come from the layout of the flow at commit 18ea01c, built
-from a clean checkout by ``make handoff NUM_THREADS=6``: the record runs
+The figures come from the layout of the flow at commit 8a7a78c, built by
+``make handoff NUM_THREADS=6``. The partition's layout is the one of
+commit 18ea01c, which that flow rebuilds byte for byte, so the
+partition's figures are from its record run on 18ea01c; the top's layout
+adds the closure stage on the routed top. The sources are the record runs
 of the sign-off command at both levels (``signoff run signoff/NAME.toml
 --record``, "record run" below), the project's own checks on the same
 final databases (``tests/own_checks.sh``, "own check" below), the reports
@@ -23,7 +26,7 @@ Outline and pins
 ================  ====================  ====================  ===================================
 Level             Die (um)              Core (um)             Run
 ================  ====================  ====================  ===================================
-``echo_engine``   4165.44 x 2082.78     4150.08 x 2067.66     Record run of the top
+``echo_engine``   4165.44 x 2082.78     4150.08 x 2067.66     Release run of the top
 ``echo_channel``  1022.40 x 1024.38     1007.04 x 1009.26     Record run of the partition
 ================  ====================  ====================  ===================================
 
@@ -93,7 +96,7 @@ current is that power over 1.20 V. No peak current has been measured.
 ==================  ==========  ===========================  ===================================
 Load                Power (mW)  Mean current at 1.20 V (mA)  Run
 ==================  ==========  ===========================  ===================================
-Whole block         181.8       151.5                        Record run of the top
+Whole block         181.8       151.5                        Release run of the top
 Each partition      36.98       30.8                         Record run of the partition
 ==================  ==========  ===========================  ===================================
 
@@ -104,7 +107,7 @@ supplies along every pin strap, and what it leaves of the specification's
 =============================================  ================  ================  ===================================
 Drop                                           VDD               VSS               Run
 =============================================  ================  ================  ===================================
-Top, to its TopMetal2 pins                     0.130% (1.56 mV)  0.119% (1.42 mV)  Record run of the top
+Top, to its TopMetal2 pins                     0.130% (1.56 mV)  0.12% (1.42 mV)   Release run of the top
 Partition, to its TopMetal1 pins               0.096% (1.15 mV)  0.080% (0.96 mV)  Record run of the partition
 Both levels, worst drops added                 0.226% (2.71 mV)  0.199% (2.38 mV)  Sum of the above
 Left for your grid                             2.77% (33.3 mV)   2.80% (33.6 mV)   3% less the sum
@@ -127,13 +130,13 @@ and SRAM clock pin of both levels within these times of the pin:
 ==================  ===========  =============  =========  =============================================
 Corner              Latest (ns)  Earliest (ns)  Skew (ns)  Run
 ==================  ===========  =============  =========  =============================================
-Slow, 1.08 V 125 C  3.371        2.863          0.508      Own check ``flat_timing``
-Fast, 1.32 V -40 C  1.445        1.184          0.261      Own check ``flat_timing``
+Slow, 1.08 V 125 C  3.370        2.859          0.512      Own check ``flat_timing``
+Fast, 1.32 V -40 C  1.446        1.184          0.262      Own check ``flat_timing``
 ==================  ===========  =============  =========  =============================================
 
 The specification's limits are 5.1 ns of insertion and 0.6 ns of skew. The
-mean arrival over the top level's registers is 2.923 ns at the slow corner,
-1.839 ns at the typical and 1.252 ns at the fast one (record run of the
+mean arrival over the top level's registers is 2.922 ns at the slow corner,
+1.839 ns at the typical and 1.252 ns at the fast one (release run of the
 top). The port budgets below count from that mean arrival, not
 from the pin, so your tree must clock the ADC interface, the host-side
 packer and the tester's registers in step with the block's registers, or
@@ -186,15 +189,16 @@ Ports                                          Edge   Direction  Outside (ns)   
 ``rst_n``                                      North  In         5.0 max delay   Func and bist, 20 ns in shift
 =============================================  =====  =========  ==============  =================================
 
-The top's record run met every budget it timed, with setup slack of
-+0.200 ns and hold slack of +0.030 ns over all modes and corners.
+The top's release run met every budget it timed, with setup slack of
++0.163 ns and hold slack of +0.083 ns over all modes and corners.
 The worst setup path is an input budget, ``cmd_data[4]`` into the command
-decoder (+0.201 ns in the worst-path report). In the shift mode
+decoder (+0.164 ns in the worst-path report). In the shift mode
 ``scan_en`` and ``test_mode`` are timed inputs, and neither binds: in the
-flat timing the shift mode's worst setup is +13.108 ns, on ``rst_n``, and
-``test_mode`` into the partitions' reset pins has +0.509 ns of removal at
-the fast corner (worst-path report). The partition budgets are in the
-specification (Partition port budgets).
+flat timing the shift mode's worst setup is +13.509 ns and its worst
+recovery +13.114 ns, both on ``rst_n`` into a partition, and no
+``test_mode`` path is among the ten worst removal paths of the shift mode
+at the fast corner, whose worst is +0.328 ns (worst-path report). The
+partition budgets are in the specification (Partition port budgets).
 
 Test
 ----
@@ -296,26 +300,28 @@ Diodes                                        In each partition   At the top    
 Beside the level's input pins                 98                  148                 Flow, ``grt`` stage
 Beside each partition input, at the top       --                  832                 Flow, ``grt`` stage
 Beside each SRAM input pin                    194                 232                 Flow, ``grt`` stage
-Added by the router's repair                  15                  158                 Flow, ``grt``,
-                                                                                          ``route`` and ``eco``
+Added by the router's repair                  15                  159                 Flow, ``grt``,
+                                                                                          ``route``, ``eco``
+                                                                                          and ``closure``
                                                                                           stages
-All antenna diodes in the final database      307                 1,370               ``scripts/size_table.py``
+Beside gates read within the margin           --                  64                  Flow, ``closure``
+                                                                                          stage
+All antenna diodes in the final database      307                 1,435               ``scripts/size_table.py``
 ============================================  ==================  ==================  =====================
 
 The SRAM diodes sit just outside each SRAM's pin edge, one on every net
 into its input pins, clock pins aside, because the router's antenna check
 leaves out the Metal2 that the SRAM's LEF gives each pin. At the top, 144
 of the repair's diodes came in the ECO stage, after it rerouted 2,024 nets.
-The sign-off antenna check passed at both levels
-in the record runs. The project's stricter reading of the kit's antenna
-deck (own check ``strict_antenna``), which judges each gate with the diodes
-joined at each metal step, found no marker on the partition's GDS, and 38
-markers on six gate shapes of four cells of the top's merged GDS, none of them at an SRAM pin:
-two hold cells on partition 0's ``win_data[16]`` and ``win_data[6]``
-outputs at ratios of 277.8 and 203.8, whose diodes legalization moved over
-100 um away, and two gates in the top's logic at 200.1 to 200.4 (run
-record "Closure under the locked outline"). These gates are inside the
-block, so they do not change what your antenna check sees at the pins.
+The top's closure stage puts a diode beside each gate that the router
+reads within its 10% margin of the limit where no diffusion guards it,
+counting on a net from a partition output the steps up to the one where it
+credits the partition pin's diffusion (run record "Closure ECO on the
+routed top"). The sign-off antenna check passed at both levels in the
+record runs. The project's stricter reading of the kit's antenna deck
+(own check ``strict_antenna``), which judges each gate with the diodes
+joined at each metal step, finds no marker on either level's GDS; on the
+top of 18ea01c it had found 38, on four cells inside the block.
 
 Views
 -----
@@ -375,14 +381,14 @@ arcs                                        -0.012      -0.007       -0.004     
 ``scan_in``, ``scan_en`` setup              -0.286      -0.167       -0.095           ``scan_en`` (slow)
 ``scan_in`` hold                            +0.219      +0.149       +0.089           ``scan_in[16]``
 ``scan_out`` output                         -0.011      -0.007       -0.003           ``scan_out[20]``
-``test_mode`` setup, hold                   -0.092,     0.000,       -0.015,          ``test_mode``
+``test_mode`` setup, hold                   -0.079,     0.000,       -0.010,          ``test_mode``
                                             +0.076      +0.057       +0.036
-``rst_n`` setup                             -0.166      -0.085       -0.084           ``rst_n``
+``rst_n`` setup                             -0.195      -0.083       -0.083           ``rst_n``
 ==========================================  ==========  ===========  ===============  ======================
 
 No arc is in one view only. The functional ports agree with flat timing
 within 0.034 ns. The views are optimistic by up to 0.286 ns on
-``scan_en`` setup and 0.166 ns on ``rst_n``, which have 13 ns and more of
+``scan_en`` setup and 0.195 ns on ``rst_n``, which have 13 ns and more of
 slack in the shift mode and a 5.0 ns bound in the functional mode, so keep
 that much margin when your tester or reset logic is timed against the
 views. The LEF pins match the GDS: 256 of 256 pins (310 rectangles) of the
@@ -392,16 +398,19 @@ and label, with no mismatch.
 Open items
 ----------
 
-* The stricter antenna reading fails on the top's GDS at the gates of
-  four cells inside the block, the worst at a ratio of 277.8 against 200
-  (own check ``strict_antenna``; see Antenna data at the pins). The
-  sign-off antenna check passes at both levels (record runs).
-* The top's worst hold is thin: +0.030 ns in the record run, on one scan
-  shift path into a flop behind a clock gate in the echo merger, and
-  +0.010 ns on the flow's parasitics in the flat timing. The ECO judged it
-  on wire-load estimates after legalization and so left it (run record
-  "Closure under the locked outline").
-* Clock skew across both levels is 0.508 ns at the slow corner against the
+* The top's record run on this layout failed (drc, lvs, levels): it did
+  not take the partition as signed off, since the partition's GDS had
+  been streamed again, and its DRC read 2,048 off-grid Metal1 pin markers
+  inside the flattened partitions, which the partition's own runs do not
+  read. The release run passed. A new record run is open (run record
+  "Closure ECO on the routed top").
+* The top's closure stage makes up at the top for two causes in the
+  stages that both levels share (diodes for partition outputs legalized
+  far from their gates, antenna margin kept only after a violation) and
+  for the ECO stage's hold repair on estimated wires; five of its diodes
+  sit 26 to 61 um from their gates, whose ratios the stricter reading
+  passes (run record "Closure ECO on the routed top").
+* Clock skew across both levels is 0.512 ns at the slow corner against the
   specification's 0.6 ns (own check ``flat_timing``).
 * The specification's shares of the 3% drop leave none for your grid, the
   drop along the TopMetal2 straps to where your grid joins them has not
@@ -412,6 +421,6 @@ Open items
 * Shots shorter than 16 words are not supported (see the specification,
   Shots).
 * With the design's own bench alone, the top's control logic catches 14
-  of 20 mutants, exactly the bar (record run of the top).
-* The engine places 121,435 cells against the plan's estimate of 76,500,
+  of 20 mutants, exactly the bar (release run of the top).
+* The engine places 121,440 cells against the plan's estimate of 76,500,
   within both locked ceilings (own check ``cell_count``).

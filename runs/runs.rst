@@ -31,6 +31,9 @@ echo_channel  Outline, SRAM diodes          routed     +0.226   0.00      +0.056
 echo_channel  Outline, SRAM diodes          sign-off   +0.209   0.00      +0.062    --        0      435,590
 echo_engine   Outline, SRAM diodes          routed     +0.249   0.00      +0.010    0         0      547,709
 echo_engine   Outline, SRAM diodes          sign-off   +0.200   0.00      +0.030    --        0      547,709
+echo_engine   Closure ECO, first run        routed     +0.250   0.00      +0.080    0         0      548,000
+echo_engine   Closure ECO                   routed     +0.245   0.00      +0.080    0         0      548,136
+echo_engine   Closure ECO                   sign-off   +0.163   0.00      +0.083    --        0      548,136
 ============  ============================  =========  =======  ========  ========  ========  =====  ==========
 
 The first row and the top's first two rows ran on earlier revisions of the
@@ -45,10 +48,15 @@ GDS", "Top level, scan to GDS", "Sign-off runs on the routed levels",
 "Channel partition, reset and register names", "Top level, buffers,
 clocks and sign-off", "Input diodes and the stricter antenna reading" and
 "Closure under the locked outline", with "Sign-off and release runs" and
-"The assembled engine on its five final netlists" beside it. The
+"The assembled engine on its five final netlists" beside it, and "Closure
+ECO on the routed top". The
 "Outline, SRAM diodes" rows are the
 flow of 18ea01c, built from a clean checkout; their routed rows are the
-flow's final report and their sign-off rows the record runs.
+flow's final report and their sign-off rows the record runs. The
+"Closure ECO" rows add the closure stage to the same mended top (flow of
+8a7a78c, whose partition is the layout of 18ea01c unchanged); their
+sign-off row is the top's release run, since its record run failed (see
+that record).
 ``runs/signoff.csv`` holds the figures of the passing sign-off runs, as
 ``signoff run --record`` wrote them.
 

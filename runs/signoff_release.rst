@@ -106,3 +106,7 @@ and 109) and two in the all-modules draw (14 and 18), the same as in the
 run record "Mutant survivors, the aimed reset and the latency budget".
 The top's figures are those of its release runs and record run, which
 agree, since they read the same databases.
+
+These runs are release 1.0. Release 1.1 signs off the top again after the
+closure stage, on the flow of 8a7a78c, and runs the partition's release
+again on its unchanged layout: run record "Closure ECO on the routed top".

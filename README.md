@@ -9,12 +9,16 @@ table, and keeps up to four echo records and their waveform windows per shot.
 The top level (`echo_engine`) decodes the in-band command stream, merges the
 channels' records onto one 64-bit output stream, and holds the memory BIST
 controller. The design holds ten SRAMs, two at the top and two in each
-partition, and places 121,435 cells.
+partition, and places 121,440 cells.
 
 <img src="runs/echo_engine_route.png" alt="Top level routed with its four partitions" width="560">
 
-Release 1.0 is the commit tagged `v1.0`. Its layout is the flow of commit
-18ea01c, and every figure below comes from that layout.
+Release 1.1 is the commit tagged `v1.1`. Its layout is the flow of commit
+8a7a78c. The partition's layout is the one of 18ea01c, which that flow
+rebuilds byte for byte (its final database compared), and the top's adds
+the closure stage on the routed top (run record "Closure ECO on the routed
+top"). Every figure below comes from that layout. Release 1.0 (tag `v1.0`)
+was the layout of 18ea01c.
 
 ## Targets and results
 
@@ -24,68 +28,86 @@ are in `runs/signoff.csv`; "release run" is the same command with
 `--release`; "own check" is `tests/own_checks.sh` on the same final
 databases; "bench" is a case of the design's own testbench, run by the
 sign-off command. The commit is the one whose flow built the layout and
-whose RTL and bench were measured: every figure is from the flow of
-18ea01c, as the run records "Closure under the locked outline" and
-"Sign-off and release runs" give them.
+whose RTL and bench were measured: the partition's figures are from its
+record run on the layout of 18ea01c (run record "Sign-off and release
+runs"), which the flow of 8a7a78c rebuilds unchanged, and the top's and
+the flat figures from the flow of 8a7a78c (run record "Closure ECO on the
+routed top").
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV, 0.22 ns uncertainty | slack >= 0 at 7.272 ns | partition +0.209 ns; top +0.200 ns; flat across both levels +0.222 ns | record runs of both levels; own check `flat_timing` | 18ea01c |
-| Hold, fast corner, 50 ps uncertainty | slack >= 0 | partition +0.062 ns; top +0.030 ns; flat +0.010 ns | as above | 18ea01c |
-| Clock insertion, across both levels | 5.1 ns | 3.371 ns at the slow corner | own check `flat_timing` | 18ea01c |
-| Clock skew, across both levels | 0.6 ns | 0.508 ns at the slow corner, 0.261 ns at the fast | own check `flat_timing` | 18ea01c |
-| Echo latency | 32 cycles | 27 cycles | bench `latency`, record runs | 18ea01c |
-| Shot drain | 200 cycles | 171 cycles | bench `workload`, record runs | 18ea01c |
-| BIST run, all ten SRAMs, both ports of the rings | 11,999 cycles | 5,131 cycles | bench `bist`, record runs | 18ea01c |
-| Mutants caught, all modules / control logic, design's own bench | 85% / 70% | top 93.3% / 70% (28 of 30, 14 of 20); partition 100% / 95% (30 of 30, 19 of 20) | record runs; the release runs count the own bench alone | 18ea01c |
-| Coverage, lines and branches | 90% | top 99.3% / 98.0%; partition 99.2% / 98.2% | record runs | 18ea01c |
-| Static IR drop per rail | 1.5% at each level | top 0.130% (VDD), 0.119% (VSS), on ideal supplies along its TopMetal2 pin straps; partition 0.096% (VDD), on ideal supplies at its TopMetal1 pins | record runs | 18ea01c |
-| Die area (locked outline goals) | partition at most 1,048,000 um2, top at most 8,680,000 um2 | partition 1,047,326 um2 (1022.40 x 1024.38 um); top 8,675,695 um2 (4165.44 x 2082.78 um) | record runs | 18ea01c |
-| DRC, LVS and antenna | clean | clean at both levels, the kit's extra DRC rules included | record runs | 18ea01c |
-| Stricter antenna reading (each gate judged by the diodes joined at each metal step) | ratio 200 | partition: 0 markers; top: 38 markers on six gate shapes of four cells inside the block, the worst at 277.8 (open, see below) | own check `strict_antenna` | 18ea01c |
-| Scan chains | at most 1,000 flops | 28 chains of 698 to 700 flops, all shifting in simulation | own check `scan_shift` | 18ea01c |
-| Memory BIST on each level's final netlist, and the SRAM pins' paths | BIST passes every SRAM; every SRAM input from a register or a tie | passes at both levels; 10 SRAMs, 0 faults | gate-level bench runs (`gatesim`) of both record runs; own check `sram_paths` | 18ea01c |
-| Assembled engine, five final netlists together | BIST names each faulty SRAM; workload passes | 6 of 6 runs pass; all six failed on a copy of the partition netlist of 16cf7c4 with two `adc_data` pins swapped (run record "The assembled engine on its five final netlists") | own check `assembled_sim` | 18ea01c |
-| Partition size | 16,000 placed cells (estimate), 32,000 (ceiling) | 24,327 placed | own check `cell_count` | 18ea01c |
-| Top size | 12,500 placed cells (estimate), 25,000 (ceiling) | 24,127 placed | own check `cell_count` | 18ea01c |
-| Partition utilization | 52% at the start | 52.4% at the start, 57.0% routed | own check `cell_count` | 18ea01c |
-| Power, bench `workload`, typical corner | none | top 181.8 mW, of which each partition 36.98 mW | record runs | 18ea01c |
+| Setup, slow corner, 5% OCV, 0.22 ns uncertainty | slack >= 0 at 7.272 ns | partition +0.209 ns; top +0.163 ns; flat across both levels +0.187 ns | record run of the partition, release run of the top; own check `flat_timing` | partition 18ea01c; top, flat 8a7a78c |
+| Hold, fast corner, 50 ps uncertainty | slack >= 0 | partition +0.062 ns; top +0.083 ns; flat +0.080 ns | as above | as above |
+| Clock insertion, across both levels | 5.1 ns | 3.370 ns at the slow corner | own check `flat_timing` | 8a7a78c |
+| Clock skew, across both levels | 0.6 ns | 0.512 ns at the slow corner, 0.262 ns at the fast | own check `flat_timing` | 8a7a78c |
+| Echo latency | 32 cycles | 27 cycles | bench `latency`, record run of the partition, release run of the top | 18ea01c, 8a7a78c |
+| Shot drain | 200 cycles | 171 cycles | bench `workload`, record run of the partition, release run of the top | 18ea01c, 8a7a78c |
+| BIST run, all ten SRAMs, both ports of the rings | 11,999 cycles | 5,131 cycles | bench `bist`, record run of the partition, release run of the top | 18ea01c, 8a7a78c |
+| Mutants caught, all modules / control logic, design's own bench | 85% / 70% | top 93.3% / 70% (28 of 30, 14 of 20); partition 100% / 95% (30 of 30, 19 of 20) | record run of the partition, release run of the top; a release counts the own bench alone | partition 18ea01c; top 8a7a78c |
+| Coverage, lines and branches | 90% | top 99.3% / 98.0%; partition 99.2% / 98.2% | record run of the partition, release run of the top | partition 18ea01c; top 8a7a78c |
+| Static IR drop per rail | 1.5% at each level | top 0.130% (VDD), 0.12% (VSS), on ideal supplies along its TopMetal2 pin straps; partition 0.096% (VDD), on ideal supplies at its TopMetal1 pins | record run of the partition, release run of the top | partition 18ea01c; top 8a7a78c |
+| Die area (locked outline goals) | partition at most 1,048,000 um2, top at most 8,680,000 um2 | partition 1,047,326 um2 (1022.40 x 1024.38 um); top 8,675,695 um2 (4165.44 x 2082.78 um) | record run of the partition, release run of the top | partition 18ea01c; top 8a7a78c |
+| DRC, LVS and antenna | clean | partition clean, the kit's extra DRC rules included; top clean in its release run, which leaves out the extra rules; the top's record run, with them, failed on 2,048 `metal1_pin_Offgrid` markers inside the partitions, and on LVS and levels (open, below) | record run of the partition, release and record runs of the top | partition 18ea01c; top 8a7a78c |
+| Stricter antenna reading (each gate judged by the diodes joined at each metal step) | ratio 200 | 0 markers at both levels (38 on the top of 18ea01c) | own check `strict_antenna` | 8a7a78c |
+| Scan chains | at most 1,000 flops | 28 chains of 698 to 700 flops, all shifting in simulation | own check `scan_shift` | 8a7a78c |
+| Memory BIST on each level's final netlist, and the SRAM pins' paths | BIST passes every SRAM; every SRAM input from a register or a tie | passes at both levels; 10 SRAMs, 0 faults | gate-level bench runs (`gatesim`) of the partition's record run and the top's release run; own check `sram_paths` | partition 18ea01c; top, own check 8a7a78c |
+| Assembled engine, five final netlists together | BIST names each faulty SRAM; workload passes | 6 of 6 runs pass (the harness was seen to fail on a copy of the partition netlist of 16cf7c4 with two `adc_data` pins swapped; run record "The assembled engine on its five final netlists") | own check `assembled_sim` | 8a7a78c |
+| Partition size | 16,000 placed cells (estimate), 32,000 (ceiling) | 24,327 placed | own check `cell_count` | 8a7a78c |
+| Top size | 12,500 placed cells (estimate), 25,000 (ceiling) | 24,132 placed | own check `cell_count` | 8a7a78c |
+| Partition utilization | 52% at the start | 52.4% at the start, 57.0% routed | own check `cell_count` | 8a7a78c |
+| Power, bench `workload`, typical corner | none | top 181.8 mW, of which each partition 36.98 mW | record run of the partition, release run of the top | partition 18ea01c; top 8a7a78c |
 
 ## What is signed off and what is open
 
-Both levels are signed off on the layout of 18ea01c, each with SIGNOFF
-PASS in its record run (partition 29 checks passed, top 30) and in its
-release run (partition 30, top 31), and `signoff/pending` is empty (run
-record "Sign-off and release runs").
-Of the own checks on the same final databases, six pass and
-`strict_antenna` fails on the top's GDS (below). The RTL is frozen at
-commit 0fff18b, with one later change, the walk corrector's three-entry
-table-write queue (commit 103a009, from a failing unit test).
+The partition is signed off on its layout of 18ea01c, which the flow of
+8a7a78c rebuilds unchanged: SIGNOFF PASS in its record run (29 checks
+passed, on 18ea01c) and in its release run (30 passed, again on
+8a7a78c). The top's release run on the layout of 8a7a78c ends in SIGNOFF
+PASS (31 passed), but its record run on the same layout ends in SIGNOFF
+FAIL (27 passed; failed: drc, lvs, levels), so the top is not signed off
+with the kit's extra DRC rules on this layout (run record "Closure ECO on
+the routed top"). `runs/signoff.csv` keeps the figures of the passing
+record runs of 18ea01c, and `signoff/pending` is empty. The own checks
+all pass on the final databases of 8a7a78c, the stricter antenna reading
+included. The RTL is frozen at commit 0fff18b, with one later change, the
+walk corrector's three-entry table-write queue (commit 103a009, from a
+failing unit test).
 
 Open, each with the run that gave its figure:
 
-- The stricter antenna reading fails on the top's GDS: 38 markers on the
-  gates of four cells, two hold cells on partition 0's `win_data[16]` and
-  `win_data[6]` outputs at ratios of 277.8 and 203.8, whose diodes
-  legalization moved 119 um and 184 um away, and two `nor2b_1` gates at
-  200.1 to 200.4 (own check `strict_antenna`). The partition's GDS has no
-  marker, and no SRAM pin is among them, so the SRAM-pin diodes cleared
-  the window ring gate of the layout of 16cf7c4. The sign-off antenna
-  check passes at both levels. The fix, a diode that stays beside its
-  gate, needs a new top layout and sign-off (run record "Closure under the
-  locked outline", design review case F4).
-- The top's worst hold is thin: +0.030 ns in its record run and +0.010 ns
-  on the flow's parasitics in `flat_timing`, on one scan shift path into a
-  flop behind a clock gate in the echo merger. The ECO stage judged hold on
-  wire-load estimates after legalizing its cells and left that path; the
-  cure (estimating the wires again before its hold repair) reruns both
-  levels' ECO and sign-off and was not done (run record "Closure under the
-  locked outline").
-- Clock skew across both levels is 0.508 ns at the slow corner, within the
+- The top's record run on 8a7a78c failed. The flow had streamed the
+  partition's GDS again, with new bytes in its header, after the
+  partition's record run, and the top's record run started before the
+  partition's release run had judged the new file, so its `levels` check
+  found no run of the partition's own for that GDS, and it checked inside
+  the partitions: LVS asked for the partition's netlist, and the DRC's
+  main deck read 2,048 `metal1_pin_Offgrid` markers ("features on a 5 nm
+  grid") in all four partitions, between y = 100 and 200 um. The
+  partition's own record and release runs read no marker of that rule on
+  the same geometry, and the extra-rule decks read none at the top. The
+  top's release run, which started after the partition's release run,
+  took the partition as signed off and passed. The cure is a new record
+  run of the top (about 3.5 h) now that the partition's GDS is judged, and
+  a look at why the flattened partitions read off grid; neither fitted in
+  this round. That failing run wrote its figures to `runs/signoff.csv`
+  (among them 33.9 mW of power, which counts no partition); they were not
+  kept.
+- The closure stage runs at the top only. Its two causes lie in earlier
+  stages that both levels share, and are not fixed there: the global
+  routing stage's diodes for gates that partition outputs drive are
+  legalized up to 201 um from their gates, and the route, ECO and mend
+  stages repair antennas with the margin only after a violation without
+  it; the ECO stage's hold repair still estimates the wires of the nets
+  that it changes. The partition passes the stricter reading (0 markers)
+  and holds +0.062 ns without the stage. Five of the stage's 64 diodes
+  sit 26 to 61 um from their gates, where the rows above the partitions
+  are full; the stricter reading passes their gates (run record "Closure
+  ECO on the routed top").
+- Clock skew across both levels is 0.512 ns at the slow corner, within the
   specification's 0.6 ns but up from 0.390 ns on the layout of 16cf7c4
   (`flat_timing`).
-- The engine places 121,435 cells against the plan's estimate of 76,500,
-  and the top's 24,127 are 97% of its locked ceiling. The specification's
+- The engine places 121,440 cells against the plan's estimate of 76,500,
+  and the top's 24,132 are 97% of its locked ceiling. The specification's
   Size section gives the count by unit (`scripts/size_table.py`).
 - Mutants: with the design's own bench alone, the top's control logic
   catches 14 of 20, exactly the bar of 70%; the aim of 16 was not reached.
@@ -98,7 +120,7 @@ Open, each with the run that gave its figure:
   changes only while its SRAM is disabled (14) (run record "Mutant
   survivors, the aimed reset and the latency budget").
 - The top's Liberty views are optimistic against flat timing by up to
-  0.286 ns on `scan_en` setup and 0.166 ns on `rst_n`, both far from
+  0.286 ns on `scan_en` setup and 0.195 ns on `rst_n`, both far from
   binding (integration notes, Views against flat timing).
 - The specification's drop shares (1.5% for the top and 1.5% for each
   partition) leave none of the 3% per rail for the chip's grid; the
@@ -150,7 +172,8 @@ it in parts, in this order:
 
 The parts' wall times, measured on the layout of 18ea01c while other runs
 shared the machine: `make handoff` from a clean checkout 2 h 25 min (the
-partition 58 min, the top 1 h 27 min); the partition's sign-off 29 to 31
+partition 58 min, the top 1 h 27 min), to which the top's closure stage of
+8a7a78c adds 30 min (1,778 s); the partition's sign-off 29 to 31
 min; the top's sign-off 3 h 4 min (its record run), 3 h 1 min of it in
 DRC with the kit's extra rules; the own checks 1 h 43 min. In one command
 that is about 7 h 45 min on a machine as loaded as this one was; the top's
