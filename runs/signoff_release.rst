@@ -107,6 +107,7 @@ run record "Mutant survivors, the aimed reset and the latency budget".
 The top's figures are those of its release runs and record run, which
 agree, since they read the same databases.
 
-These runs are release 1.0. Release 1.1 signs off the top again after the
-closure stage, on the flow of 8a7a78c, and runs the partition's release
-again on its unchanged layout: run record "Closure ECO on the routed top".
+These runs are release 1.0. The top was signed off again after the
+closure stage, on the flow of 8a7a78c, and the partition's release run
+repeated on its unchanged layout: run record "Closure ECO on the routed
+top", where the top's release run passed and its record run failed.

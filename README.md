@@ -13,12 +13,13 @@ partition, and places 121,440 cells.
 
 <img src="runs/echo_engine_route.png" alt="Top level routed with its four partitions" width="560">
 
-Release 1.1 is the commit tagged `v1.1`. Its layout is the flow of commit
-8a7a78c. The partition's layout is the one of 18ea01c, which that flow
-rebuilds byte for byte (its final database compared), and the top's adds
-the closure stage on the routed top (run record "Closure ECO on the routed
-top"). Every figure below comes from that layout. Release 1.0 (tag `v1.0`)
-was the layout of 18ea01c.
+This commit's layout is the flow of commit 8a7a78c. The partition's
+layout is the one of 18ea01c, which that flow rebuilds byte for byte (its
+final database compared), and the top's adds the closure stage on the
+routed top (run record "Closure ECO on the routed top"). Every figure
+below comes from that layout. No release is tagged on it, since the top's
+record run failed (below); the last release is 1.0 (tag `v1.0`), the
+layout of 18ea01c.
 
 ## Targets and results
 
