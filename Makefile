@@ -164,8 +164,15 @@ $(2)/reports/place_summary.txt: $(2)/report.key
 	@grep overflow $$@
 
 # Stream the final DEF with the platform's layer map, merging the cells' and macros'
-# layouts; the layout technology names its LEFs relative to the DEF's folder
-$(2)/final.gds: $(2)/final.odb $(5) $(6)
+# layouts; the layout technology names its LEFs relative to the DEF's folder. The
+# stream runs again only on new content, and its dates are cleared, so that the same
+# database gives the same bytes, which the top's sign-off matches with the partition's
+$(2)/gds.key: $(2)/final.odb $(5) $(6) FORCE
+	@flow/stage_key.sh $$@ flow/gds_dates.py $(2)/final.odb $(2)/final.def $(5) $(6) \
+		$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(4),$(SRAM_VIEWS)/gds/$(macro).gds $(SRAM_VIEWS)/lef/$(macro).lef) \
+		$(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef "tools $(TOOLS)"
+
+$(2)/final.gds: $(2)/gds.key
 	@echo "== $(1): GDS"
 	@start=$$$$(date +%s); \
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt --output $(2)/final.lyt \
@@ -175,6 +182,7 @@ $(2)/final.gds: $(2)/final.odb $(5) $(6)
 		-rd in_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(4),$(SRAM_VIEWS)/gds/$(macro).gds) $(6)" \
 		-rd seal_file= -rd layer_map= -rd tech_file=$(2)/final.lyt -rd out_file=$$@ \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(2)/logs/gds.log | grep -E 'ERROR|WARN|All LEF|orphan' && \
+	python3 flow/gds_dates.py $$@ && \
 	echo "== $(1): GDS took $$$$(( $$$$(date +%s) - start )) s"
 
 # Views, one corner a session, from the final database and its extracted wires
