@@ -19,6 +19,10 @@ CHANNELS = 4
 # Timing assumptions, in clock edges
 ADC_AFTER_RELEASE = 4
 CMD_AFTER_RELEASE = 5
+# With test_mode at 1, rst_n drives every reset root directly, so the first edge
+# with rst_n high takes samples and the next one can take a command word.
+TEST_ADC_AFTER_RELEASE = 0
+TEST_CMD_AFTER_RELEASE = 1
 COMMIT_LEAD = 8
 
 # March C- makes ten passes over 256 words on port A and then on port B, so a
@@ -82,6 +86,8 @@ class Stimulus:
     commands: list = field(default_factory=list)
     # edges before which rst_n pulses low for less than a clock period
     reset_pulses: list = field(default_factory=list)
+    # test_mode held at 1 and scan_en at 0 for the whole run
+    test_mode: bool = False
 
 
 def signed(value, bits):
@@ -330,6 +336,12 @@ def find_segments(stim):
     pulses = set(stim.reset_pulses)
     if any(not 0 < edge < stim.edges or not stim.rst_n[edge] for edge in pulses):
         raise StimulusError("a reset pulse must fall before an edge with rst_n high")
+    adc_after, cmd_after = ADC_AFTER_RELEASE, CMD_AFTER_RELEASE
+    if stim.test_mode:
+        adc_after, cmd_after = TEST_ADC_AFTER_RELEASE, TEST_CMD_AFTER_RELEASE
+        # test_mode also bypasses the BIST hold at every reset root
+        if any(stim.bist_start):
+            raise StimulusError("BIST is not modelled with test_mode at 1")
     segments = []
     edge = 0
     dead_from = 0
@@ -344,9 +356,9 @@ def find_segments(stim):
             end += 1
         segment = {
             "release": release, "offers_from": dead_from,
-            "adc_from": release + ADC_AFTER_RELEASE, "adc_late": release + ADC_AFTER_RELEASE,
-            "cmd_from": release + CMD_AFTER_RELEASE,
-            "cmd_late": release + CMD_AFTER_RELEASE + RELEASE_OVERHEAD,
+            "adc_from": release + adc_after, "adc_late": release + adc_after,
+            "cmd_from": release + cmd_after,
+            "cmd_late": release + cmd_after + RELEASE_OVERHEAD,
             "end": end, "cut": end < stim.edges, "bist": None,
         }
         starts = [e for e in range(release, end) if stim.bist_start[e]]

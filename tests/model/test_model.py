@@ -148,6 +148,21 @@ def test_reset_pulse_starts_segment():
     raise AssertionError("a pulse inside the reset was taken")
 
 
+
+def test_test_mode_pulse_releases_at_once():
+    # the same pulse with test_mode at 1: samples from edge 20, commands from edge 21
+    stim = model.Stimulus(40, None, [0] * 40, [1] * 40, [0] * 8 + [1] * 32, [0] * 40, [], [20],
+                          test_mode=True)
+    segments = model.find_segments(stim)
+    assert [(s["release"], s["end"]) for s in segments] == [(8, 20), (20, 40)]
+    assert [(s["adc_from"], s["cmd_from"]) for s in segments] == [(8, 9), (20, 21)]
+    stim.bist_start[30] = 1
+    try:
+        model.find_segments(stim)
+    except model.StimulusError:
+        return
+    raise AssertionError("a BIST start in test mode was taken")
+
 def commands(words, edges):
     kinds = model.parse_commands(words)
     return [dict(kind, word=word, latest=edge, earliest=edge, order=order)
