@@ -33,6 +33,7 @@ module echo_engine_tb;
   localparam int FLAG_BIST = 0;
   localparam int FLAG_LATENCY = 1;
   localparam int FLAG_DRAIN = 2;
+  localparam int FLAG_TEST_MODE = 3;
 
   // Output word types
   localparam logic [1:0] TYPE_RECORD = 2'd0;
@@ -106,6 +107,8 @@ module echo_engine_tb;
   logic [31:0] bist_expect_override;
   bit bist_only;
   bit setup_done;
+  // Edges after the release through which the streams stay closed
+  int release_edges;
 
   // Run state
   int current_edge;
@@ -114,6 +117,7 @@ module echo_engine_tb;
   bit previous_rst_n;
   int reset_release_edge;
   int sample_start_edge;
+  bit command_since_release;
   bit x_check_active;
 
   // Command stream
@@ -258,8 +262,14 @@ module echo_engine_tb;
       expected_bist_fail = bist_expect_override[9:0];
     end
 
+    // Close the streams for one edge after a release in test mode, where rst_n reaches every reset root directly
+    release_edges = flags[FLAG_TEST_MODE] ? 0 : RESET_EDGES;
+
     $display("test %s: %0d edges, %0d command words, %0d records, %0d headers, %0d window words expected, clock %0.3f ns",
              test_name, edges, command_lines, record_lines, header_lines, window_lines, period_ns);
+    if (flags[FLAG_TEST_MODE])
+      $display("test %s: test_mode 1 and scan_en 0 throughout, streams checked closed while rst_n is low and at the first edge after",
+               test_name);
   endtask
 
   // Segment bookkeeping
@@ -319,9 +329,26 @@ module echo_engine_tb;
   task automatic check_header(input logic [63:0] word);
     int index;
     int words;
+    int shot;
+    int shot_end;
     if (group_remaining != 0)
       fail($sformatf("%s arrived with %0d window words of the previous shot outstanding, received %016h",
                      describe(word), group_remaining, word));
+
+    // Refuse a header in test mode until a shot started since the last reset has ended
+    if (test_mode) begin
+      shot = segment_first_shot + headers_in_segment;
+      if (shot >= shot_count)
+        fail($sformatf("%s with no shot start since the reset at edge %0d, received %016h", describe(word),
+                       reset_release_edge, word));
+      shot_end = shot_start_edge[shot] + LAST_SHOT_WORD;
+      if (shot + 1 < shot_count && shot_start_edge[shot + 1] <= shot_end)
+        shot_end = shot_start_edge[shot + 1] - 1;
+      if (current_edge <= shot_end)
+        fail($sformatf("%s before the end of its shot at edge %0d, which started at edge %0d, received %016h",
+                       describe(word), shot_end, shot_start_edge[shot], word));
+    end
+
     index = header_pointer;
     while (index < header_lines && hdr_file[index][67:64] != segment)
       index++;
@@ -487,7 +514,8 @@ module echo_engine_tb;
     end
     if (!previous_rst_n) begin
       reset_release_edge = edge_index;
-      sample_start_edge = edge_index + RESET_EDGES;
+      sample_start_edge = edge_index + release_edges;
+      command_since_release = 1'b0;
       if (!ever_released)
         $display("edge %0d: reset released, output segment %0d begins", edge_index, segment);
       ever_released = 1'b1;
@@ -495,7 +523,7 @@ module echo_engine_tb;
     previous_rst_n = 1'b1;
 
     // Streams closed while the engine leaves reset
-    if (edge_index - reset_release_edge <= RESET_EDGES && (cmd_ready !== 1'b0 || echo_valid !== 1'b0))
+    if (edge_index - reset_release_edge <= release_edges && (cmd_ready !== 1'b0 || echo_valid !== 1'b0))
       fail($sformatf("cmd_ready %b and echo_valid %b at edge %0d after the reset release", cmd_ready, echo_valid,
                      edge_index - reset_release_edge));
 
@@ -548,6 +576,10 @@ module echo_engine_tb;
       if (cmd_file[command_index][95:64] < edge_index)
         fail($sformatf("command word %0d (%08h) accepted after its latest edge %0d", command_index,
                        cmd_file[command_index][31:0], cmd_file[command_index][95:64]));
+      if (test_mode && !command_since_release)
+        $display("edge %0d: command word %0d taken, %0d edges after the reset release", edge_index, command_index,
+                 edge_index - reset_release_edge);
+      command_since_release = 1'b1;
       command_index++;
     end else if (command_index < command_lines && cmd_file[command_index][95:64] < edge_index) begin
       fail($sformatf("command word %0d (%08h) was not accepted by edge %0d", command_index,
@@ -564,7 +596,7 @@ module echo_engine_tb;
     hold_last = echo_last;
 
     // BIST start, taken only from idle once the engine is out of reset
-    if (!bist_running && bist_start && edge_index - reset_release_edge >= RESET_EDGES) begin
+    if (!bist_running && bist_start && edge_index - reset_release_edge >= release_edges) begin
       bist_running = 1'b1;
       bist_result_valid = 1'b0;
       bist_start_edge = edge_index;
@@ -592,8 +624,16 @@ module echo_engine_tb;
     #(half_period / 2.0);
     $display("edge %0d: rst_n pulses low for a quarter period, echo_valid %b echo_ready %b", edge_index, echo_valid,
              echo_ready);
+    if (test_mode && echo_valid === 1'b1)
+      $display("edge %0d: %s on the output stream as rst_n falls", edge_index, describe(echo_data));
     rst_n = 1'b0;
-    #(half_period / 4.0);
+    #(half_period / 8.0);
+
+    // Check the streams inside the pulse in test mode, where no edge sees rst_n low
+    if (test_mode && (cmd_ready !== 1'b0 || echo_valid !== 1'b0 || bist_done !== 1'b0))
+      fail($sformatf("cmd_ready %b echo_valid %b bist_done %b while rst_n is low before edge %0d", cmd_ready,
+                     echo_valid, bist_done, edge_index));
+    #(half_period / 8.0);
     rst_n = 1'b1;
     #(half_period / 4.0);
   endtask
@@ -718,6 +758,7 @@ module echo_engine_tb;
     previous_rst_n = 1'b0;
     reset_release_edge = 0;
     sample_start_edge = 0;
+    command_since_release = 1'b0;
     x_check_active = 1'b0;
     command_index = 0;
     total_records = 0;
@@ -736,6 +777,7 @@ module echo_engine_tb;
     start_segment();
 
     load_case();
+    test_mode = flags[FLAG_TEST_MODE];
     setup_done = 1'b1;
 
     // Pulse the reset once ahead of the case. The simulator applies an asynchronous reset
