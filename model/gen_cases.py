@@ -33,6 +33,7 @@ RESET_EDGES = 8
 FLAG_BIST = 1
 FLAG_LATENCY = 2
 FLAG_DRAIN = 4
+FLAG_TEST_MODE = 8
 # A shot's end marker is in the walk corrector's second stage in the cycle before
 # this edge, counted from the edge that takes the shot's last word (RTL pipeline)
 SHOT_END_AT_WALK = 20
@@ -64,6 +65,7 @@ def new_run(edges, seed, ambient=100):
         "bist": [0] * edges,
         "commands": [],
         "pulses": [],
+        "test_mode": False,
     }
 
 
@@ -180,7 +182,7 @@ def render(run):
                 state -= state >> shift
         samples.append(out)
     return model.Stimulus(run["edges"], samples, run["shot"], run["ready"], run["rst_n"],
-                          run["bist"], run["commands"], run["pulses"])
+                          run["bist"], run["commands"], run["pulses"], run["test_mode"])
 
 
 def walk_table(variant):
@@ -562,7 +564,7 @@ def words_before(run, words, edge, deadline):
     for count in range(len(words), 0, -1):
         trial = run["commands"] + [(w, edge) for w in words[:count]]
         stim = model.Stimulus(run["edges"], None, run["shot"], run["ready"], run["rst_n"],
-                              run["bist"], trial, run["pulses"])
+                              run["bist"], trial, run["pulses"], run["test_mode"])
         try:
             schedule = model.schedule_commands(stim, model.find_segments(stim))
         except model.StimulusError:
@@ -735,6 +737,153 @@ def check_short_reset(expected, info):
     assert all(len(group) > 0 for group in last["windows"])
 
 
+# Pulse offsets from the edge that takes a shot's last word: the end marker in the
+# edge timer, and the shot's header about to leave
+EARLY_PULSE = 12
+LATE_PULSE = 29
+
+
+def full_scale_before(run, pulse, shot_end):
+    """Full scale in the sample input's output register as rst_n pulses, then more ambient.
+
+    The earlier sample of the word taken three edges before the pulse is at full scale,
+    so the sample input holds 1023 while rst_n is low. The ambient rises from word 2 of
+    the shot that starts at the pulse. A sample input that kept 1023 through the pulse
+    would start a hold-off and freeze the ambient filter across the rise.
+    """
+    for channel in range(4):
+        run["pulse"][channel][2 * (pulse - 3)] += 2000
+        set_ambient(run, channel, 2 * pulse + 4, [250] * (2 * (shot_end - pulse) - 3))
+
+
+def first_echoes(run, shot, rng, last=LAST - 40):
+    """An echo in every channel that the reset configuration detects, and random ones."""
+    for channel in range(4):
+        echo(run, channel, shot, 60 + 12 * channel, 650, 3)
+    scatter_echoes(run, shot, range(4), (1, 3), rng, first=200, last=last)
+
+
+def test_mode_reset():
+    """Reset pulses between two edges with test_mode at 1, in mid-traffic (R5)."""
+    first = [400, 400 + SHOT]
+    aimed_pulse = first[1] + SHOT - 1 + SHOT_END_AT_WALK
+    second = [aimed_pulse + k * SHOT for k in range(2)]
+    middle_pulse = second[1] + 322
+    third = middle_pulse + 60
+    early_pulse = third + SHOT - 1 + EARLY_PULSE
+    fourth = early_pulse
+    late_pulse = fourth + SHOT - 1 + LATE_PULSE
+    fifth = [late_pulse + 60 + k * SHOT for k in range(2)]
+    run = new_run(fifth[-1] + SHOT + 420, seed=13)
+    run["test_mode"] = True
+    rng = random.Random(113)
+    setup = SCALE_FOR_CLIPS + [("cfar_offset", 230)]
+
+    # The SRAM enable registers take the reset only at an edge, so after a pulse each SRAM
+    # still runs the one operation loaded before it. That operation belongs to the old
+    # traffic and changes no output: rings and buffers are written before they are read,
+    # and a walk-table half is read only after a complete packet since the pulse wrote it.
+    # Every segment therefore loads a complete table before any shot uses one.
+    reset(run, 0)
+    offer(run, table_packet(4, walk_table(70)), RESET_EDGES)
+    offer(run, register_packet(4, setup), RESET_EDGES)
+    mark_shots(run, first[0], 2)
+    scatter_echoes(run, first[0], range(4), (2, 4), rng)
+    scatter_echoes(run, first[1], range(4), (1, 2), rng, last=900)
+
+    # pulse while the shot's end marker is in the walk corrector's second stage, with
+    # records held by a short stall leaving
+    for channel in range(4):
+        echo(run, channel, first[1], LAST - 70 - 8 * channel, 600, 2)
+        echo(run, channel, first[1], LAST - 30 - 4 * channel, 550, 2)
+    for edge in range(aimed_pulse - 40, aimed_pulse - 2):
+        run["ready"][edge] = 0
+    pulse_reset(run, aimed_pulse)
+    full_scale_before(run, aimed_pulse, second[0] + SHOT - 1)
+
+    # shot marker and commands at the first edge after the pulse
+    mark_shots(run, second[0], 2)
+    offer(run, table_packet(4, walk_table(71)), aimed_pulse)
+    offer(run, register_packet(4, setup), aimed_pulse)
+    first_echoes(run, second[0], rng)
+    scatter_echoes(run, second[1], range(4), (1, 2), rng, last=520)
+
+    # pulse in mid-shot as records leave, windows are written and a table packet loads
+    for channel in range(4):
+        echo(run, channel, second[1], 580 + 6 * channel, 550, 2)
+    loading = second[1] + 200
+    partial = words_before(run, table_packet(4, walk_table(72)), loading, middle_pulse)
+    offer(run, partial, loading)
+    pulse_reset(run, middle_pulse)
+
+    # pulse as the end marker passes the edge timer
+    mark_shots(run, third, 1)
+    offer(run, table_packet(4, walk_table(73)), middle_pulse)
+    offer(run, register_packet(4, setup), middle_pulse)
+    first_echoes(run, third, rng, last=900)
+    for channel in range(4):
+        echo(run, channel, third, LAST - 34 - 2 * channel, 600, 2)
+    pulse_reset(run, early_pulse)
+    full_scale_before(run, early_pulse, fourth + SHOT - 1)
+
+    # pulse as the shot's header leaves
+    mark_shots(run, fourth, 1)
+    offer(run, table_packet(4, walk_table(74)), early_pulse)
+    offer(run, register_packet(4, setup), early_pulse)
+    first_echoes(run, fourth, rng, last=900)
+    for channel in range(4):
+        echo(run, channel, fourth, LAST - 60 - 6 * channel, 600, 2)
+    pulse_reset(run, late_pulse)
+
+    # after the last pulse: reset configuration, no active table, shot numbers from 0
+    mark_shots(run, fifth[0], 2)
+    offer(run, table_packet(4, walk_table(75)), late_pulse)
+    offer(run, register_packet(4, setup), late_pulse)
+    first_echoes(run, fifth[0], rng)
+    scatter_echoes(run, fifth[1], range(4), (2, 3), rng)
+    pulses = (aimed_pulse, middle_pulse, early_pulse, late_pulse)
+    return run, {"flags": FLAG_TEST_MODE, "pulses": pulses, "partial": len(partial),
+                 "aimed": first[1]}
+
+
+def check_test_mode_reset(expected, info):
+    results = expected["results"]
+    segments = expected["segments"]
+    assert len(results) == 5
+    assert [s["release"] for s in segments[1:]] == list(info["pulses"])
+    assert all(s["adc_from"] == s["release"] for s in segments)
+    assert 0 < info["partial"] < 129
+
+    # records of the aimed shot come due in the stall, so they are leaving at the pulse
+    aimed_pulse = info["pulses"][0]
+    aimed = [e for e in results[0]["echoes"] if e["shot"] == 1]
+    due = [e for e in aimed if aimed_pulse - 40 <= e["end_edge"] + ECHO_LATENCY < aimed_pulse]
+    assert {e["channel"] for e in due} == set(range(4)), [e["end_edge"] for e in aimed]
+    assert results[0]["shots"][1]["edge"] == info["aimed"]
+
+    # commands offered at each pulse, and taken from the next edge on
+    for number, pulse in enumerate(info["pulses"], 1):
+        first = min(item["earliest"] for item in expected["schedule"] if item["segment"] == number)
+        assert first == pulse + model.TEST_CMD_AFTER_RELEASE, (number, first)
+
+    # after every pulse: shot numbers from 0, and records in every channel of the first
+    # header, so that no empty header of a shot 0 can pass for it
+    for result in results[1:]:
+        assert result["shots"][0]["number"] == 0
+        if result["headers"]:
+            assert all(count > 0 for count in result["kept"][0]), result["kept"][0]
+    assert results[1]["shots"][0]["edge"] == info["pulses"][0]
+    assert results[3]["shots"][0]["edge"] == info["pulses"][2]
+
+    # no walk correction until a table loaded since the pulse takes effect
+    for result in (results[1], results[4]):
+        assert all(e["correction"] == 0 for e in result["echoes"] if e["shot"] == 0)
+        assert any(e["correction"] != 0 for e in result["echoes"] if e["shot"] == 1)
+    last = results[4]
+    assert [s["number"] for s in last["shots"]] == [0, 1]
+    assert all(len(group) > 0 for group in last["windows"])
+
+
 def clipped():
     """Weak echo behind a clipped return, and walk correction from both curves (R8)."""
     run = new_run(400 + 6 * SHOT + 420, seed=9)
@@ -888,6 +1037,7 @@ RUNS = {
     "stall": (stall, check_stall),
     "reset": (reset_run, check_reset),
     "short_reset": (short_reset, check_short_reset),
+    "test_mode_reset": (test_mode_reset, check_test_mode_reset),
     "clipped": (clipped, check_clipped),
     "boundary": (boundary, check_boundary),
     "random": (random_run, check_random),
