@@ -91,7 +91,17 @@ channel takes effect. Registers that drive SRAM enables take the reset
 synchronously, so an SRAM never sees an enable change between clock edges.
 
 While ``test_mode`` is 1, ``rst_n`` drives every reset directly, without
-the synchronizer and pipes.
+the synchronizer and pipes. The engine then leaves reset as soon as
+``rst_n`` rises: the first rising edge with ``rst_n`` high takes
+``adc_data`` and ``adc_shot``, ``cmd_ready`` is low at that edge, and the
+first command word can move at the next one. A pulse of ``rst_n`` between
+two edges resets the engine as a held reset does, and the stream word on
+offer is lost. The registers that drive SRAM enables see no edge in reset,
+so each SRAM still completes, at the first edge after the pulse, the
+operation that was loaded before it. That operation changes no output,
+because the rings and buffers are written again before they are read, and
+no walk table is active until a complete table packet sent after the pulse
+takes effect.
 
 Command stream
 --------------
