@@ -240,3 +240,124 @@ generator's checks and the bench still pass in both cases, and only mutant
 95 coming back among the survivors shows it. The depths must then be
 measured again with a probe. No coverage or gate-level run was made with
 the new case.
+
+Reset pulses in test mode
+-------------------------
+
+Mutant 91 (``u_channel1.u_walk_corrector.shot_end4`` never reset) cannot
+show in functional mode, as described above. With ``test_mode`` at 1 the
+reset roots take ``rst_n`` directly, so a pulse between two edges resets
+every register with an asynchronous reset and releases it before the next
+edge. A register without its reset then keeps its value across the pulse,
+and the next stage takes it at that edge.
+
+The bench has a case flag that holds ``test_mode`` at 1 and ``scan_en`` at
+0 for the whole run. Such a run checks ``cmd_ready``, ``echo_valid`` and
+``bist_done`` low inside every pulse and at the first edge after it, and
+refuses a header until a shot started since the last reset has ended. The
+model takes samples from the release edge of a test-mode segment and
+commands from the edge after it (interface, Reset). The new run
+``test_mode_reset`` comes from ``python3 model/gen_cases.py
+test_mode_reset`` and pulses ``rst_n`` four times, each time with a word
+on the output stream:
+
+==========  =====================================================  =====================================
+Edge        Place                                                  Word offered as ``rst_n`` falls
+==========  =====================================================  =====================================
+1793        20 edges after the last word of shot 1, end marker      Record, held by a 38-edge stall
+            in ``shot_end4`` of every channel
+2802        Mid-shot, records leaving, windows written, table      Record
+            packet 39 words in
+3560        12 edges after the last word of a shot                  Record of an echo near the shot end
+4275        29 edges after the last word of a shot                  The shot's header, which is lost
+==========  =====================================================  =====================================
+
+Commands wait at the first edge after every pulse, and shots start there
+after the first and third. Before those two pulses the earlier sample of
+the word taken three edges ahead is at full scale, so ``in_x0`` holds 1023
+when ``rst_n`` falls, and the ambient rises from word 2 of the next shot.
+A copy of ``in_x0`` that kept 1023 would freeze the ambient filter across
+that rise.
+
+The registers that drive SRAM enables take the reset only at an edge, so
+in test mode each SRAM completes at the first edge after a pulse the
+operation loaded before it. That changes no output: the rings and buffers
+are written again before they are read, and no walk table is active until
+a complete packet sent after the pulse takes effect, so each segment loads
+a complete table. A probe in a scratch copy of the bench showed that the
+run reaches this case at three of the four pulses (record buffer read at
+1793, ring writes in four and then three channels at 2802 and 3560), but
+not with a walk-table write::
+
+   PROBE edge 1793 walk men/wen/ren 000 000 000 000 ring a 0000 b 0000 recbuf 101 winbuf 000 shot_end4 1111 in_x0 ch2 1023 ready_q 1111
+   PROBE edge 2802 walk men/wen/ren 000 000 000 000 ring a 1111 b 0000 recbuf 000 winbuf 000 shot_end4 0000 in_x0 ch2 102 ready_q 1111
+   PROBE edge 3560 walk men/wen/ren 000 000 000 000 ring a 1110 b 0000 recbuf 000 winbuf 000 shot_end4 0000 in_x0 ch2 1023 ready_q 1111
+   PROBE edge 4275 walk men/wen/ren 000 000 000 000 ring a 0000 b 0000 recbuf 000 winbuf 000 shot_end4 0000 in_x0 ch2 100 ready_q 1111
+
+On the RTL the run passes in 0.3 s, and the other twelve runs print the
+same lines as before::
+
+   edge 1793: record channel 1 echo 1 shot 1 on the output stream as rst_n falls
+   edge 1794: command word 132 taken, 1 edges after the reset release
+   edge 4275: header shot 0 words 128 on the output stream as rst_n falls
+   test test_mode_reset: 6129 edges, 5 segments, 83 records, 4 headers, 328 window words, 699 command words checked
+   BENCH PASS
+
+Scratch copies of the RTL gave these results. A lost-reset mutant loads
+its input at every edge, reset or not, and the second column does the
+same by hand. Deleting only the reset assignment instead keeps the value
+through a held reset, which is a larger fault.
+
+======  ==========================================  ==============================  ==============================
+Mutant  Register                                    Loads every edge, no reset      Reset assignment deleted
+======  ==========================================  ==============================  ==============================
+91      ``shot_end4``, all channels                 ``test_mode_reset`` fails       ``test_mode_reset`` and
+                                                                                    ``reset`` fail
+18      ``in_x0``, all channels                     ``test_mode_reset`` fails       ``test_mode_reset`` and
+                                                                                    ``reset`` fail
+98      ``ready_q``, all channels                   All runs pass                   All runs pass
+======  ==========================================  ==============================  ==============================
+
+The failures read::
+
+   BENCH FAIL: test test_mode_reset, edge 1802: header shot 0 words 0 before the end of its shot at edge 2479, which started at edge 1793, received 4000000000000000
+   BENCH FAIL: test test_mode_reset, edge 1852: record 0 of channel 0: expected 000007ac04405890 (record channel 0 echo 0 shot 0), received 000007b003c05a10 (record channel 0 echo 0 shot 0)
+
+A copy whose framer's ``echo_valid`` loads every edge without a reset
+fails inside the first pulse (``cmd_ready 0 echo_valid 1 bist_done 0 while
+rst_n is low before edge 1793``).
+
+Mutant 98 stays out of reach. Every term that reads ``ready_q`` is gated by
+the queue count, the summary flag or the corrector's ``out_valid``, all
+reset by the pulse, and ``ready_q`` loads the boundary's reset
+``rec_ready`` at the first edge after it.
+
+Sign-off accepts at most twelve runs in the design's own bench, and a
+thirteenth in ``designs/echo_engine.json`` fails the design check
+(``fail bench/runs: 13 runs (at most 12)``). The run therefore stands in
+``signoff/echo_engine.toml`` as an extra bench of ``echo_engine_tb``, which
+counts for mutants and coverage but not at a release. ``signoff run
+signoff/echo_engine.toml --only bench,mutants`` then gave:
+
+=================================================  ===============  ===============
+Draw, top                                          Before           After
+=================================================  ===============  ===============
+Control logic, own bench                           14 of 20 (70%)   14 of 20 (70%)
+Control logic, all benches                         16 of 20         17 of 20
+All modules, own bench                             28 of 30 (93%)   28 of 30 (93%)
+All modules, all benches                           28 of 30         29 of 30
+=================================================  ===============  ===============
+
+``mutants.csv`` names ``test_mode_reset`` as the run that caught 91 and 18.
+The survivors are 14 of all modules and 98, 108 and 109 of control logic.
+
+Open points
+~~~~~~~~~~~
+
+A release still counts the own bench alone, so the top stays at the bar
+of 14 of 20. The run relies on test-mode behaviour that the interface
+document now states (Reset), and the first command word after each pulse
+moved at the edge after it, but the bench holds it only to the model's
+acceptance window. No pulse met a walk-table write, because the model
+cannot place a table word that may be taken on either side of a pulse. No
+gate-level or coverage run was made with the new bench.
