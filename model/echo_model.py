@@ -86,8 +86,8 @@ class Stimulus:
     commands: list = field(default_factory=list)
     # edges before which rst_n pulses low for less than a clock period
     reset_pulses: list = field(default_factory=list)
-    # test_mode held at 1 and scan_en at 0 for the whole run
-    test_mode: bool = False
+    # test_mode at each edge, 0 where the list is empty; scan_en stays 0
+    test_mode: list = field(default_factory=list)
 
 
 def signed(value, bits):
@@ -336,12 +336,10 @@ def find_segments(stim):
     pulses = set(stim.reset_pulses)
     if any(not 0 < edge < stim.edges or not stim.rst_n[edge] for edge in pulses):
         raise StimulusError("a reset pulse must fall before an edge with rst_n high")
-    adc_after, cmd_after = ADC_AFTER_RELEASE, CMD_AFTER_RELEASE
-    if stim.test_mode:
-        adc_after, cmd_after = TEST_ADC_AFTER_RELEASE, TEST_CMD_AFTER_RELEASE
-        # test_mode also bypasses the BIST hold at every reset root
-        if any(stim.bist_start):
-            raise StimulusError("BIST is not modelled with test_mode at 1")
+    test_mode = list(stim.test_mode) or [0] * stim.edges
+    for edge in range(1, stim.edges):
+        if test_mode[edge] != test_mode[edge - 1] and (stim.rst_n[edge] or stim.rst_n[edge - 1]):
+            raise StimulusError("test_mode changes at edge %d outside a held reset" % edge)
     segments = []
     edge = 0
     dead_from = 0
@@ -354,12 +352,20 @@ def find_segments(stim):
         end = release + 1
         while end < stim.edges and stim.rst_n[end] and end not in pulses:
             end += 1
+
+        # take the release timing from test_mode at the release edge
+        adc_after, cmd_after = ADC_AFTER_RELEASE, CMD_AFTER_RELEASE
+        if test_mode[release]:
+            adc_after, cmd_after = TEST_ADC_AFTER_RELEASE, TEST_CMD_AFTER_RELEASE
+            # test_mode also bypasses the BIST hold at every reset root
+            if any(stim.bist_start[release:end]):
+                raise StimulusError("BIST is not modelled with test_mode at 1")
         segment = {
             "release": release, "offers_from": dead_from,
             "adc_from": release + adc_after, "adc_late": release + adc_after,
             "cmd_from": release + cmd_after,
             "cmd_late": release + cmd_after + RELEASE_OVERHEAD,
-            "end": end, "cut": end < stim.edges, "bist": None,
+            "end": end, "cut": end < stim.edges, "bist": None, "test_mode": test_mode[release],
         }
         starts = [e for e in range(release, end) if stim.bist_start[e]]
         while starts:
@@ -378,6 +384,7 @@ def find_segments(stim):
                 "adc_from": bist + BIST_RUN_MIN, "adc_late": done,
                 "cmd_from": bist + BIST_RUN_MIN + 1, "cmd_late": done + 1 + RELEASE_OVERHEAD,
                 "end": end, "cut": end < stim.edges, "bist": None, "after_bist": bist,
+                "test_mode": 0,
             }
             if any(bist + BIST_RUN_MIN < e <= done for e in starts):
                 raise StimulusError("BIST start near the end of the run at edge %d" % bist)

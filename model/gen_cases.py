@@ -65,7 +65,7 @@ def new_run(edges, seed, ambient=100):
         "bist": [0] * edges,
         "commands": [],
         "pulses": [],
-        "test_mode": False,
+        "test_mode": [0] * edges,
     }
 
 
@@ -775,7 +775,7 @@ def test_mode_reset():
     late_pulse = fourth + SHOT - 1 + LATE_PULSE
     fifth = [late_pulse + 60 + k * SHOT for k in range(2)]
     run = new_run(fifth[-1] + SHOT + 420, seed=13)
-    run["test_mode"] = True
+    run["test_mode"] = [1] * run["edges"]
     rng = random.Random(113)
     setup = SCALE_FOR_CLIPS + [("cfar_offset", 230)]
 

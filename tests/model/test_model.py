@@ -148,11 +148,10 @@ def test_reset_pulse_starts_segment():
     raise AssertionError("a pulse inside the reset was taken")
 
 
-
 def test_test_mode_pulse_releases_at_once():
     # the same pulse with test_mode at 1: samples from edge 20, commands from edge 21
     stim = model.Stimulus(40, None, [0] * 40, [1] * 40, [0] * 8 + [1] * 32, [0] * 40, [], [20],
-                          test_mode=True)
+                          test_mode=[1] * 40)
     segments = model.find_segments(stim)
     assert [(s["release"], s["end"]) for s in segments] == [(8, 20), (20, 40)]
     assert [(s["adc_from"], s["cmd_from"]) for s in segments] == [(8, 9), (20, 21)]
@@ -162,6 +161,25 @@ def test_test_mode_pulse_releases_at_once():
     except model.StimulusError:
         return
     raise AssertionError("a BIST start in test mode was taken")
+
+
+def test_test_mode_rises_in_held_reset():
+    # functional release at edge 4, then rst_n low at edges 20 to 27 with test_mode from edge 24
+    rst_n = [0] * 4 + [1] * 16 + [0] * 8 + [1] * 12
+    stim = model.Stimulus(40, None, [0] * 40, [1] * 40, rst_n, [0] * 40, [], [],
+                          test_mode=[0] * 24 + [1] * 16)
+    segments = model.find_segments(stim)
+    assert [(s["release"], s["end"]) for s in segments] == [(4, 20), (28, 40)]
+    assert [(s["adc_from"], s["cmd_from"]) for s in segments] == [(8, 9), (28, 29)]
+
+    # refuse a switch in the cycle in which rst_n falls
+    stim.test_mode = [0] * 20 + [1] * 20
+    try:
+        model.find_segments(stim)
+    except model.StimulusError:
+        return
+    raise AssertionError("a test_mode switch with rst_n high at the edge before was taken")
+
 
 def commands(words, edges):
     kinds = model.parse_commands(words)
