@@ -33,7 +33,6 @@ RESET_EDGES = 8
 FLAG_BIST = 1
 FLAG_LATENCY = 2
 FLAG_DRAIN = 4
-FLAG_TEST_MODE = 8
 # A shot's end marker is in the walk corrector's second stage in the cycle before
 # this edge, counted from the edge that takes the shot's last word (RTL pipeline)
 SHOT_END_AT_WALK = 20
@@ -842,7 +841,7 @@ def test_mode_reset():
     first_echoes(run, fifth[0], rng)
     scatter_echoes(run, fifth[1], range(4), (2, 3), rng)
     pulses = (aimed_pulse, middle_pulse, early_pulse, late_pulse)
-    return run, {"flags": FLAG_TEST_MODE, "pulses": pulses, "partial": len(partial),
+    return run, {"flags": 0, "pulses": pulses, "partial": len(partial),
                  "aimed": first[1]}
 
 
@@ -1074,8 +1073,9 @@ def case_files(stim, expected, info):
             value |= (low | (high << 10)) << (20 * channel)
         adc.append(value)
     pulses = set(stim.reset_pulses)
+    test_mode = stim.test_mode or [0] * stim.edges
     control = [stim.ready[e] | (stim.rst_n[e] << 1) | (stim.bist_start[e] << 2)
-               | ((e in pulses) << 3) for e in range(stim.edges)]
+               | ((e in pulses) << 3) | (test_mode[e] << 4) for e in range(stim.edges)]
     params = [stim.edges, len(records), len(headers), len(windows), len(commands), len(latency),
               info["flags"], 0]
     return {

@@ -33,7 +33,6 @@ module echo_engine_tb;
   localparam int FLAG_BIST = 0;
   localparam int FLAG_LATENCY = 1;
   localparam int FLAG_DRAIN = 2;
-  localparam int FLAG_TEST_MODE = 3;
 
   // Output word types
   localparam logic [1:0] TYPE_RECORD = 2'd0;
@@ -84,7 +83,7 @@ module echo_engine_tb;
   // Case files, each entry one bit wider than its line to mark unread entries
   logic [32:0] params_file [0:15];
   logic [84:0] adc_file [0:MAX_EDGES-1];
-  logic [4:0] ctl_file [0:MAX_EDGES-1];
+  logic [5:0] ctl_file [0:MAX_EDGES-1];
   logic [96:0] cmd_file [0:MAX_COMMANDS-1];
   logic [68:0] rec_file [0:MAX_RECORDS-1];
   logic [80:0] hdr_file [0:MAX_HEADERS-1];
@@ -107,8 +106,6 @@ module echo_engine_tb;
   logic [31:0] bist_expect_override;
   bit bist_only;
   bit setup_done;
-  // Edges after the release through which the streams stay closed
-  int release_edges;
 
   // Run state
   int current_edge;
@@ -117,6 +114,8 @@ module echo_engine_tb;
   bit previous_rst_n;
   int reset_release_edge;
   int sample_start_edge;
+  // Edges after the release through which the streams stay closed
+  int release_edges;
   bit command_since_release;
   bit x_check_active;
 
@@ -239,7 +238,7 @@ module echo_engine_tb;
 
     // Read the stimulus and the expected words
     `LOAD_CASE_FILE(adc_file, "adc.hex", edges, 84, MAX_EDGES)
-    `LOAD_CASE_FILE(ctl_file, "ctl.hex", edges, 4, MAX_EDGES)
+    `LOAD_CASE_FILE(ctl_file, "ctl.hex", edges, 5, MAX_EDGES)
     `LOAD_CASE_FILE(cmd_file, "cmd.hex", command_lines, 96, MAX_COMMANDS)
     `LOAD_CASE_FILE(rec_file, "exp_rec.hex", record_lines, 68, MAX_RECORDS)
     `LOAD_CASE_FILE(hdr_file, "exp_hdr.hex", header_lines, 80, MAX_HEADERS)
@@ -248,6 +247,12 @@ module echo_engine_tb;
 
     if (edges < RESET_EDGES || ctl_file[0][1] !== 1'b0)
       fail("the case must start with rst_n low");
+
+    // Switch test_mode only inside a held reset, where both inputs of every reset root are low
+    for (int i = 1; i < edges; i++)
+      if (ctl_file[i][4] !== ctl_file[i-1][4] && (ctl_file[i][1] || ctl_file[i-1][1]))
+        fail($sformatf("test_mode changes at edge %0d with rst_n high at that edge or the one before", i));
+
     for (int i = 1; i < command_lines; i++)
       if (cmd_file[i][63:32] < cmd_file[i-1][63:32])
         fail($sformatf("command word %0d has an earlier first edge than the word before it", i));
@@ -262,14 +267,8 @@ module echo_engine_tb;
       expected_bist_fail = bist_expect_override[9:0];
     end
 
-    // Close the streams for one edge after a release in test mode, where rst_n reaches every reset root directly
-    release_edges = flags[FLAG_TEST_MODE] ? 0 : RESET_EDGES;
-
     $display("test %s: %0d edges, %0d command words, %0d records, %0d headers, %0d window words expected, clock %0.3f ns",
              test_name, edges, command_lines, record_lines, header_lines, window_lines, period_ns);
-    if (flags[FLAG_TEST_MODE])
-      $display("test %s: test_mode 1 and scan_en 0 throughout, streams checked closed while rst_n is low and at the first edge after",
-               test_name);
   endtask
 
   // Segment bookkeeping
@@ -451,6 +450,10 @@ module echo_engine_tb;
     if (rst_n && !ctl_file[edge_index][1] && edge_index > 0)
       $display("edge %0d: rst_n falls, echo_valid %b cmd_ready %b before it, echo_ready %b", edge_index, echo_valid,
                cmd_ready, ctl_file[edge_index][0]);
+    if (test_mode !== ctl_file[edge_index][4] && edge_index > 0)
+      $display("edge %0d: test_mode %s with rst_n low, scan_en stays 0", edge_index,
+               ctl_file[edge_index][4] ? "rises" : "falls");
+    test_mode = ctl_file[edge_index][4];
     rst_n = ctl_file[edge_index][1];
     echo_ready = ctl_file[edge_index][0];
     bist_start = ctl_file[edge_index][2];
@@ -513,6 +516,8 @@ module echo_engine_tb;
       return;
     end
     if (!previous_rst_n) begin
+      // Close the streams for one edge after a release in test mode, where rst_n reaches every reset root directly
+      release_edges = test_mode ? 0 : RESET_EDGES;
       reset_release_edge = edge_index;
       sample_start_edge = edge_index + release_edges;
       command_since_release = 1'b0;
@@ -759,6 +764,7 @@ module echo_engine_tb;
     reset_release_edge = 0;
     sample_start_edge = 0;
     command_since_release = 1'b0;
+    release_edges = RESET_EDGES;
     x_check_active = 1'b0;
     command_index = 0;
     total_records = 0;
@@ -777,7 +783,7 @@ module echo_engine_tb;
     start_segment();
 
     load_case();
-    test_mode = flags[FLAG_TEST_MODE];
+    test_mode = ctl_file[0][4];
     setup_done = 1'b1;
 
     // Pulse the reset once ahead of the case. The simulator applies an asynchronous reset
