@@ -769,15 +769,17 @@ def run_segment(stim, segment, commands, adc_from, final):
         if later:
             error_counts[later[0]] += count
 
-    if final and shots:
-        tail = shots[-1]["end"] + DRAIN_MARGIN
+    # edge by which every word of the segment has left
+    drained = segment["release"]
+    if shots:
+        drained = shots[-1]["end"] + DRAIN_MARGIN
         for stall in stalls:
-            tail = max(tail, stall[1] + drains[stall])
-        if tail > segment["end"]:
-            raise StimulusError("the run ends before the last shot has drained")
+            drained = max(drained, stall[1] + drains[stall])
+    if final and drained > segment["end"]:
+        raise StimulusError("the run ends before the last shot has drained")
 
     result = {"records": [], "headers": [], "windows": [], "latency": [], "echoes": [],
-              "shots": [], "kept": [], "header_shots": []}
+              "shots": [], "kept": [], "header_shots": [], "drained": drained}
     for number, (shot, state) in enumerate(zip(shots, states)):
         first = 2 * shot["word"]
         header_counts = []

@@ -33,6 +33,9 @@ RESET_EDGES = 8
 FLAG_BIST = 1
 FLAG_LATENCY = 2
 FLAG_DRAIN = 4
+FLAG_DRAINED_AT_RESET = 8
+# A run that enters test mode holds rst_n low for this many edges before test_mode rises
+TEST_MODE_AFTER_RESET = 4
 # A shot's end marker is in the walk corrector's second stage in the cycle before
 # this edge, counted from the edge that takes the shot's last word (RTL pipeline)
 SHOT_END_AT_WALK = 20
@@ -52,7 +55,7 @@ ECHO_LATENCY = 27
 def new_run(edges, seed, ambient=100):
     return {
         "edges": edges,
-        "rng": random.Random(seed),
+        "noise": [(edges, random.Random(seed))],
         "ambient": [[ambient] * (2 * edges) for _ in range(4)],
         "pulse": [[0] * (2 * edges) for _ in range(4)],
         "undershoot": [0] * 4,
@@ -66,6 +69,23 @@ def new_run(edges, seed, ambient=100):
         "pulses": [],
         "test_mode": [0] * edges,
     }
+
+
+def extend(run, part):
+    """Continue a run with the stimulus of another, from the run's last edge on."""
+    assert part["undershoot"] == run["undershoot"]
+    assert part["undershoot_shift"] == run["undershoot_shift"]
+    base = run["edges"]
+    run["edges"] += part["edges"]
+    run["noise"] += part["noise"]
+    for key in ("quiet", "shot", "ready", "rst_n", "bist", "test_mode"):
+        run[key] += part[key]
+    for channel in range(4):
+        run["ambient"][channel] += part["ambient"][channel]
+        run["pulse"][channel] += part["pulse"][channel]
+    run["commands"] += [(word, edge + base) for word, edge in part["commands"]]
+    run["pulses"] += [edge + base for edge in part["pulses"]]
+    return base
 
 
 def reset(run, edge, length=RESET_EDGES):
@@ -161,7 +181,14 @@ def set_ambient(run, channel, first_sample, values):
 
 def render(run):
     """ADC samples: ambient, pulses, clipping, front-end undershoot and noise."""
-    rng = run["rng"]
+    # Draw each part's noise from its own generator, so that a run extended by another
+    # keeps the samples of both
+    noise_of = [[] for _ in range(4)]
+    for edges, rng in run["noise"]:
+        for channel in range(4):
+            noise_of[channel] += [rng.getrandbits(2) + rng.getrandbits(2) - 3
+                                  for _ in range(2 * edges)]
+
     samples = []
     for channel in range(4):
         level = run["undershoot"][channel]
@@ -169,7 +196,7 @@ def render(run):
         state = 0
         out = []
         for n, (ambient, pulse) in enumerate(zip(run["ambient"][channel], run["pulse"][channel])):
-            noise = rng.getrandbits(2) + rng.getrandbits(2) - 3
+            noise = noise_of[channel][n]
             if run["quiet"][n >> 1]:
                 noise = 0
             value = ambient + pulse
@@ -668,7 +695,7 @@ def check_reset(expected, info):
 
 
 def short_reset():
-    """Reset pulses shorter than a clock period while records and windows leave (R5)."""
+    """Reset pulses shorter than a clock period in mid-traffic, then the same in test mode (R5)."""
     starts = [400, 400 + SHOT]
     first_pulse = starts[1] + 60
     second = [first_pulse + model.ADC_AFTER_RELEASE + k * SHOT for k in range(3)]
@@ -714,26 +741,13 @@ def short_reset():
     mark_shots(run, third[0], 2)
     for start in third:
         scatter_echoes(run, start, range(4), (1, 3), rng)
-    return run, {"flags": 0, "pulses": (first_pulse, second_pulse), "partial": len(partial)}
 
-
-def check_short_reset(expected, info):
-    results = expected["results"]
-    segments = expected["segments"]
-    assert len(results) == 3
-    assert [s["release"] for s in segments[1:]] == list(info["pulses"])
-    assert 0 < info["partial"] < 129
-    middle = results[1]
-    assert middle["shots"][0]["edge"] == segments[1]["adc_from"]
-    assert [s["number"] for s in middle["shots"]] == [0, 200, 201]
-    assert all(e["correction"] == 0 for e in middle["echoes"] if e["shot"] == 0)
-    assert any(e["correction"] != 0 for e in middle["echoes"] if e["shot"] == 1)
-    late = [e for e in middle["echoes"] if e["shot"] == 2 and e["start"] >= 2 * 280]
-    assert len(late) == 4 and not any(e["window"] for e in late), late
-    last = results[2]
-    assert [s["number"] for s in last["shots"]] == [0, 1]
-    assert last["echoes"] and all(e["correction"] == 0 for e in last["echoes"])
-    assert all(len(group) > 0 for group in last["windows"])
+    # hold rst_n low on the drained stream, raise test_mode in the reset, then pulse again
+    part, test_info = test_mode_pulses()
+    base = extend(run, part)
+    info = {"flags": FLAG_DRAINED_AT_RESET, "pulses": (first_pulse, second_pulse),
+            "partial": len(partial), "held": base, "test_mode": test_info}
+    return run, info
 
 
 # Pulse offsets from the edge that takes a shot's last word: the end marker in the
@@ -762,8 +776,8 @@ def first_echoes(run, shot, rng, last=LAST - 40):
     scatter_echoes(run, shot, range(4), (1, 3), rng, first=200, last=last)
 
 
-def test_mode_reset():
-    """Reset pulses between two edges with test_mode at 1, in mid-traffic (R5)."""
+def test_mode_pulses():
+    """Reset pulses between two edges with test_mode at 1, in mid-traffic, from a held reset."""
     first = [400, 400 + SHOT]
     aimed_pulse = first[1] + SHOT - 1 + SHOT_END_AT_WALK
     second = [aimed_pulse + k * SHOT for k in range(2)]
@@ -774,7 +788,7 @@ def test_mode_reset():
     late_pulse = fourth + SHOT - 1 + LATE_PULSE
     fifth = [late_pulse + 60 + k * SHOT for k in range(2)]
     run = new_run(fifth[-1] + SHOT + 420, seed=13)
-    run["test_mode"] = [1] * run["edges"]
+    run["test_mode"][TEST_MODE_AFTER_RESET:] = [1] * (run["edges"] - TEST_MODE_AFTER_RESET)
     rng = random.Random(113)
     setup = SCALE_FOR_CLIPS + [("cfar_offset", 230)]
 
@@ -782,7 +796,8 @@ def test_mode_reset():
     # still runs the one operation loaded before it. That operation belongs to the old
     # traffic and changes no output: rings and buffers are written before they are read,
     # and a walk-table half is read only after a complete packet since the pulse wrote it.
-    # Every segment therefore loads a complete table before any shot uses one.
+    # Every segment therefore loads a complete table before any shot uses one. The contents
+    # that the SRAMs keep through the held reset change no output for the same reason.
     reset(run, 0)
     offer(run, table_packet(4, walk_table(70)), RESET_EDGES)
     offer(run, register_packet(4, setup), RESET_EDGES)
@@ -841,29 +856,32 @@ def test_mode_reset():
     first_echoes(run, fifth[0], rng)
     scatter_echoes(run, fifth[1], range(4), (2, 3), rng)
     pulses = (aimed_pulse, middle_pulse, early_pulse, late_pulse)
-    return run, {"flags": 0, "pulses": pulses, "partial": len(partial),
-                 "aimed": first[1]}
+    return run, {"pulses": pulses, "partial": len(partial), "aimed": first[1]}
 
 
-def check_test_mode_reset(expected, info):
-    results = expected["results"]
-    segments = expected["segments"]
+def check_test_mode_pulses(expected, info, held, first):
+    """The test-mode part's checks, for its segments from number first on."""
+    results = expected["results"][first:]
+    segments = expected["segments"][first:]
+    pulses = [held + pulse for pulse in info["pulses"]]
     assert len(results) == 5
-    assert [s["release"] for s in segments[1:]] == list(info["pulses"])
+    assert segments[0]["release"] == held + RESET_EDGES
+    assert [s["release"] for s in segments[1:]] == pulses
     assert all(s["adc_from"] == s["release"] for s in segments)
     assert 0 < info["partial"] < 129
 
     # records of the aimed shot come due in the stall, so they are leaving at the pulse
-    aimed_pulse = info["pulses"][0]
+    aimed_pulse = pulses[0]
     aimed = [e for e in results[0]["echoes"] if e["shot"] == 1]
     due = [e for e in aimed if aimed_pulse - 40 <= e["end_edge"] + ECHO_LATENCY < aimed_pulse]
     assert {e["channel"] for e in due} == set(range(4)), [e["end_edge"] for e in aimed]
-    assert results[0]["shots"][1]["edge"] == info["aimed"]
+    assert results[0]["shots"][1]["edge"] == held + info["aimed"]
 
-    # commands offered at each pulse, and taken from the next edge on
-    for number, pulse in enumerate(info["pulses"], 1):
-        first = min(item["earliest"] for item in expected["schedule"] if item["segment"] == number)
-        assert first == pulse + model.TEST_CMD_AFTER_RELEASE, (number, first)
+    # commands offered at the release and at each pulse, and taken from the next edge on
+    for number, release in enumerate([segments[0]["release"]] + pulses):
+        taken = min(item["earliest"] for item in expected["schedule"]
+                    if item["segment"] == first + number)
+        assert taken == release + model.TEST_CMD_AFTER_RELEASE, (number, taken)
 
     # after every pulse: shot numbers from 0, and records in every channel of the first
     # header, so that no empty header of a shot 0 can pass for it
@@ -871,8 +889,8 @@ def check_test_mode_reset(expected, info):
         assert result["shots"][0]["number"] == 0
         if result["headers"]:
             assert all(count > 0 for count in result["kept"][0]), result["kept"][0]
-    assert results[1]["shots"][0]["edge"] == info["pulses"][0]
-    assert results[3]["shots"][0]["edge"] == info["pulses"][2]
+    assert results[1]["shots"][0]["edge"] == pulses[0]
+    assert results[3]["shots"][0]["edge"] == pulses[2]
 
     # no walk correction until a table loaded since the pulse takes effect
     for result in (results[1], results[4]):
@@ -881,6 +899,31 @@ def check_test_mode_reset(expected, info):
     last = results[4]
     assert [s["number"] for s in last["shots"]] == [0, 1]
     assert all(len(group) > 0 for group in last["windows"])
+
+
+def check_short_reset(expected, info):
+    results = expected["results"]
+    segments = expected["segments"]
+    assert len(results) == 8
+    assert [s["release"] for s in segments[1:3]] == list(info["pulses"])
+    assert 0 < info["partial"] < 129
+    middle = results[1]
+    assert middle["shots"][0]["edge"] == segments[1]["adc_from"]
+    assert [s["number"] for s in middle["shots"]] == [0, 200, 201]
+    assert all(e["correction"] == 0 for e in middle["echoes"] if e["shot"] == 0)
+    assert any(e["correction"] != 0 for e in middle["echoes"] if e["shot"] == 1)
+    late = [e for e in middle["echoes"] if e["shot"] == 2 and e["start"] >= 2 * 280]
+    assert len(late) == 4 and not any(e["window"] for e in late), late
+    last = results[2]
+    assert [s["number"] for s in last["shots"]] == [0, 1]
+    assert last["echoes"] and all(e["correction"] == 0 for e in last["echoes"])
+    assert all(len(group) > 0 for group in last["windows"])
+
+    # every word of segment 2 leaves before the held reset, and test_mode rises inside it
+    held = info["held"]
+    assert segments[2]["end"] == held and results[2]["drained"] <= held
+    assert segments[3]["test_mode"] == 1
+    check_test_mode_pulses(expected, info["test_mode"], held, 3)
 
 
 def clipped():
@@ -1036,7 +1079,6 @@ RUNS = {
     "stall": (stall, check_stall),
     "reset": (reset_run, check_reset),
     "short_reset": (short_reset, check_short_reset),
-    "test_mode_reset": (test_mode_reset, check_test_mode_reset),
     "clipped": (clipped, check_clipped),
     "boundary": (boundary, check_boundary),
     "random": (random_run, check_random),

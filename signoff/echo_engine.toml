@@ -80,11 +80,3 @@ plusargs = [
   "+test=bist +bist_expect=004 +stuck_cell=u_channel2.u_walk_corrector",
   "+test=bist +bist_expect=020 +stuck_read_b=u_channel1.u_window_capture",
 ]
-
-# Reset pulses between two edges with test_mode at 1. The design's bench already holds the
-# twelve runs that sign-off accepts, so this run stands as a second bench of the same top,
-# which counts for coverage and mutants but not at a release
-[[extra_bench]]
-top = "echo_engine_tb"
-files = ["tb/echo_engine_tb.sv"]
-plusargs = ["+test=test_mode_reset"]

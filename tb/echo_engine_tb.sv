@@ -33,6 +33,7 @@ module echo_engine_tb;
   localparam int FLAG_BIST = 0;
   localparam int FLAG_LATENCY = 1;
   localparam int FLAG_DRAIN = 2;
+  localparam int FLAG_DRAINED_AT_RESET = 3;
 
   // Output word types
   localparam logic [1:0] TYPE_RECORD = 2'd0;
@@ -500,6 +501,13 @@ module echo_engine_tb;
       if (previous_rst_n && ever_released) begin
         if (bist_running)
           $display("edge %0d: reset ends the BIST run", edge_index);
+
+        // Require the whole segment where the case lets the stream drain before every held reset
+        if (flags[FLAG_DRAINED_AT_RESET]) begin
+          segment_received();
+          $display("edge %0d: rst_n falls on a drained stream, every expected word of segment %0d received", edge_index,
+                   segment);
+        end
         next_segment("reset");
       end
       bist_running = 1'b0;
@@ -643,31 +651,9 @@ module echo_engine_tb;
     #(half_period / 4.0);
   endtask
 
-  // Final checks of the last segment and the figures
-  task automatic finish_run;
+  // Require every expected word of the current segment
+  task automatic segment_received;
     int index;
-    int latency;
-    int latency_max;
-    int last_segment;
-
-    if (run_edges < edges) begin
-      $display("test %s: stopped at edge %0d of %0d by +stop_edge, completeness and figures not checked", test_name,
-               run_edges, edges);
-      $display("%0d records, %0d headers, %0d window words, %0d command words checked", total_records, total_headers,
-               total_windows, command_index);
-      $display("BENCH PASS");
-      $finish;
-    end
-    current_edge = edges;
-
-    if (bist_only)
-      fail("no BIST result by the end of the run");
-    if (bist_running)
-      fail($sformatf("the BIST run started at edge %0d did not finish", bist_start_edge));
-    if (flags[FLAG_BIST] && bist_runs == 0)
-      fail("the case expects a BIST run and none finished");
-
-    // Every expected word of the last segment received
     for (int c = 0; c < 4; c++) begin
       index = record_pointer[c];
       while (index < record_lines && !(rec_file[index][67:64] == segment && rec_file[index][61:60] == c))
@@ -689,6 +675,32 @@ module echo_engine_tb;
       index++;
     if (index < window_lines)
       fail($sformatf("expected %016h (%s) never received", win_file[index][63:0], describe(win_file[index][63:0])));
+  endtask
+
+  // Final checks of the last segment and the figures
+  task automatic finish_run;
+    int latency;
+    int latency_max;
+    int last_segment;
+
+    if (run_edges < edges) begin
+      $display("test %s: stopped at edge %0d of %0d by +stop_edge, completeness and figures not checked", test_name,
+               run_edges, edges);
+      $display("%0d records, %0d headers, %0d window words, %0d command words checked", total_records, total_headers,
+               total_windows, command_index);
+      $display("BENCH PASS");
+      $finish;
+    end
+    current_edge = edges;
+
+    if (bist_only)
+      fail("no BIST result by the end of the run");
+    if (bist_running)
+      fail($sformatf("the BIST run started at edge %0d did not finish", bist_start_edge));
+    if (flags[FLAG_BIST] && bist_runs == 0)
+      fail("the case expects a BIST run and none finished");
+
+    segment_received();
 
     // No expected words beyond the last segment
     last_segment = 0;
