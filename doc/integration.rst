@@ -160,9 +160,10 @@ active afterwards, so you must send the tables again.
 
 The bench case ``short_reset`` shows pulses of a quarter period resetting
 the engine in simulation, but no pulse width has been timed through the
-reset net. Hold ``rst_n`` low for at least one clock period. The case
-``test_mode_reset`` applies such pulses with ``test_mode`` at 1, where the
-block leaves reset at the first edge after ``rst_n`` rises.
+reset net. Hold ``rst_n`` low for at least one clock period. The same case
+then holds ``rst_n`` low, sets ``test_mode`` to 1 inside that reset and
+applies such pulses again, where the block leaves reset at the first edge
+after ``rst_n`` rises.
 
 The constraints bound ``rst_n`` at 5.0 ns from the pin to the synchronizer
 and pipe flops in the functional and BIST modes. With ``test_mode`` at 1 the

@@ -251,113 +251,171 @@ every register with an asynchronous reset and releases it before the next
 edge. A register without its reset then keeps its value across the pulse,
 and the next stage takes it at that edge.
 
-The bench has a case flag that holds ``test_mode`` at 1 and ``scan_en`` at
-0 for the whole run. Such a run checks ``cmd_ready``, ``echo_valid`` and
-``bist_done`` low inside every pulse and at the first edge after it, and
-refuses a header until a shot started since the last reset has ended. The
-model takes samples from the release edge of a test-mode segment and
-commands from the edge after it (interface, Reset). The new run
-``test_mode_reset`` comes from ``python3 model/gen_cases.py
-test_mode_reset`` and pulses ``rst_n`` four times, each time with a word
-on the output stream:
+Sign-off accepts at most twelve runs in the design's own bench, and a
+thirteenth in ``designs/echo_engine.json`` fails the design check
+(``fail bench/runs: 13 runs (at most 12)``). A run of its own could only
+stand as an extra bench, which counts for mutants and coverage but not at
+a release. The test-mode pulses are therefore the second part of the
+``short_reset`` run, which ``python3 model/gen_cases.py short_reset``
+writes.
+
+``test_mode`` is bit 4 of the case's control file at every edge, and
+``scan_en`` stays 0. Cases whose control lines have one digit load as
+before with ``test_mode`` at 0. The model takes each segment's release
+timing from ``test_mode`` at its release edge: in test mode, samples from
+that edge and commands from the next (interface, Reset). The model and the
+bench refuse a case that switches ``test_mode`` outside a held reset.
+
+The functional part of ``short_reset`` is unchanged and ends at edge 4685
+on a drained stream. ``rst_n`` is then held low for eight edges.
+``test_mode`` rises at edge 4689, while both inputs of every reset root
+are low, and the engine leaves reset at edge 4693 in test mode. The
+stimulus of the former standalone run follows, 4685 edges later and drawn
+from its own noise seed, so its samples are the same. The second part
+pulses ``rst_n`` four times, each time with a word on the output stream:
 
 ==========  =====================================================  =====================================
 Edge        Place                                                  Word offered as ``rst_n`` falls
 ==========  =====================================================  =====================================
-1793        20 edges after the last word of shot 1, end marker      Record, held by a 38-edge stall
+6478        20 edges after the last word of shot 1, end marker      Record, held by a 38-edge stall
             in ``shot_end4`` of every channel
-2802        Mid-shot, records leaving, windows written, table      Record
+7487        Mid-shot, records leaving, windows written, table      Record
             packet 39 words in
-3560        12 edges after the last word of a shot                  Record of an echo near the shot end
-4275        29 edges after the last word of a shot                  The shot's header, which is lost
+8245        12 edges after the last word of a shot                  Record of an echo near the shot end
+8960        29 edges after the last word of a shot                  The shot's header, which is lost
 ==========  =====================================================  =====================================
 
-Commands wait at the first edge after every pulse, and shots start there
-after the first and third. Before those two pulses the earlier sample of
-the word taken three edges ahead is at full scale, so ``in_x0`` holds 1023
-when ``rst_n`` falls, and the ambient rises from word 2 of the next shot.
-A copy of ``in_x0`` that kept 1023 would freeze the ambient filter across
-that rise.
+Commands wait at the first edge after the release and after every pulse,
+and shots start there after the first and third pulse. Before those two
+pulses the earlier sample of the word taken three edges ahead is at full
+scale, so ``in_x0`` holds 1023 when ``rst_n`` falls, and the ambient rises
+from word 2 of the next shot. A copy of ``in_x0`` that kept 1023 would
+freeze the ambient filter across that rise.
+
+The first 4685 lines of ``adc.hex`` and ``ctl.hex``, the first 306 lines
+of ``cmd.hex`` and the first lines of the expected files (62 records, 5
+headers and 368 window words) are those of the former ``short_reset``.
+Of the old lines only those of ``params.hex`` change, with the new counts
+and a case flag. The lines that follow equal those of the former standalone run, with
+edges 4685 later, segment numbers 3 higher, and ``test_mode`` set in the
+control lines from edge 4689. The flag makes the bench require every
+expected word of a segment when a held reset ends it. Segment 2 was
+checked for completeness as the last segment before, and is now ended by
+the held reset. A scratch case with one more record expected in segment 2
+fails with the flag and passes without it::
+
+   BENCH FAIL: test short_reset, edge 4685: expected 0404678807c05b70 (record channel 0 echo 1 shot 1) never received
 
 The registers that drive SRAM enables take the reset only at an edge, so
 in test mode each SRAM completes at the first edge after a pulse the
 operation loaded before it. That changes no output: the rings and buffers
 are written again before they are read, and no walk table is active until
 a complete packet sent after the pulse takes effect, so each segment loads
-a complete table. A probe in a scratch copy of the bench showed that the
-run reaches this case at three of the four pulses (record buffer read at
-1793, ring writes in four and then three channels at 2802 and 3560), but
-not with a walk-table write::
+a complete table. The contents that the SRAMs keep through the held reset
+change no output for the same reason. The model carries no walk-table
+contents from one segment to the next, and refuses a case that reads a
+table entry not written since the segment's release. A probe in a scratch copy of the
+bench, on the standalone run with edges 4685 earlier, showed that the
+pulses meet this case at three of the four (record buffer read at the
+first, ring writes in four and then three channels at the second and
+third), but not with a walk-table write::
 
    PROBE edge 1793 walk men/wen/ren 000 000 000 000 ring a 0000 b 0000 recbuf 101 winbuf 000 shot_end4 1111 in_x0 ch2 1023 ready_q 1111
    PROBE edge 2802 walk men/wen/ren 000 000 000 000 ring a 1111 b 0000 recbuf 000 winbuf 000 shot_end4 0000 in_x0 ch2 102 ready_q 1111
    PROBE edge 3560 walk men/wen/ren 000 000 000 000 ring a 1110 b 0000 recbuf 000 winbuf 000 shot_end4 0000 in_x0 ch2 1023 ready_q 1111
    PROBE edge 4275 walk men/wen/ren 000 000 000 000 ring a 0000 b 0000 recbuf 000 winbuf 000 shot_end4 0000 in_x0 ch2 100 ready_q 1111
 
-On the RTL the run passes in 0.3 s, and the other twelve runs print the
-same lines as before::
+On the RTL the run passes in 0.3 s under Verilator and in 55 s under
+Icarus, with the same lines. Before, it ended with ``test short_reset:
+4685 edges, 3 segments, 59 records, 5 headers, 255 window words, 306
+command words checked``. The other eleven runs print the same lines as
+before. Now::
 
-   edge 1793: record channel 1 echo 1 shot 1 on the output stream as rst_n falls
-   edge 1794: command word 132 taken, 1 edges after the reset release
-   edge 4275: header shot 0 words 128 on the output stream as rst_n falls
-   test test_mode_reset: 6129 edges, 5 segments, 83 records, 4 headers, 328 window words, 699 command words checked
+   edge 4685: rst_n falls on a drained stream, every expected word of segment 2 received
+   edge 4689: test_mode rises with rst_n low, scan_en stays 0
+   edge 4694: command word 306 taken, 1 edges after the reset release
+   edge 6478: record channel 1 echo 1 shot 1 on the output stream as rst_n falls
+   edge 8960: header shot 0 words 128 on the output stream as rst_n falls
+   test short_reset: 10814 edges, 8 segments, 142 records, 9 headers, 583 window words, 1005 command words checked
    BENCH PASS
 
-Scratch copies of the RTL gave these results. A lost-reset mutant loads
-its input at every edge, reset or not, and the second column does the
-same by hand. Deleting only the reset assignment instead keeps the value
-through a held reset, which is a larger fault.
+Scratch copies of the RTL took each lost reset by hand as the mutation
+check makes it, in the one instance that it draws: the register loads its
+input at every edge and has no reset. Each copy ran every case, and the
+former ``short_reset`` case as well:
 
-======  ==========================================  ==============================  ==============================
-Mutant  Register                                    Loads every edge, no reset      Reset assignment deleted
-======  ==========================================  ==============================  ==============================
-91      ``shot_end4``, all channels                 ``test_mode_reset`` fails       ``test_mode_reset`` and
-                                                                                    ``reset`` fail
-18      ``in_x0``, all channels                     ``test_mode_reset`` fails       ``test_mode_reset`` and
-                                                                                    ``reset`` fail
-98      ``ready_q``, all channels                   All runs pass                   All runs pass
-======  ==========================================  ==============================  ==============================
+======  ==========================================  ======================  ======================
+Mutant  Register                                    Former ``short_reset``  ``short_reset`` now
+======  ==========================================  ======================  ======================
+91      ``u_channel1.u_walk_corrector.shot_end4``   Passes                  Fails
+18      ``u_channel2.u_sample_input.in_x0``         Passes                  Fails
+98      ``u_channel1.u_record_builder.ready_q``     Passes                  Passes
+======  ==========================================  ======================  ======================
 
-The failures read::
+The other eleven runs pass on all three. The failures read::
 
-   BENCH FAIL: test test_mode_reset, edge 1802: header shot 0 words 0 before the end of its shot at edge 2479, which started at edge 1793, received 4000000000000000
-   BENCH FAIL: test test_mode_reset, edge 1852: record 0 of channel 0: expected 000007ac04405890 (record channel 0 echo 0 shot 0), received 000007b003c05a10 (record channel 0 echo 0 shot 0)
+   BENCH FAIL: test short_reset, edge 7194: header 0 of segment 4: expected 401b70040001a000 (header shot 0 words 104), received 401b10040001a000 (header shot 0 words 104)
+   BENCH FAIL: test short_reset, edge 6549: record 0 of channel 2: expected 20000aa205805510 (record channel 2 echo 0 shot 0), received 20000aa6052055f0 (record channel 2 echo 0 shot 0)
 
-A copy whose framer's ``echo_valid`` loads every edge without a reset
-fails inside the first pulse (``cmd_ready 0 echo_valid 1 bist_done 0 while
-rst_n is low before edge 1793``).
+With mutant 91, channel 1 keeps its end marker through the aimed pulse,
+and the header of the first shot after it counts none of channel 1's three
+records. Earlier copies that changed the register in every channel failed
+the standalone run as well, on an empty header of shot 0 nine edges after
+the aimed pulse and on the first record after it. Deleting only the reset assignment
+instead keeps the value through a held reset, which is a larger fault, and
+``reset`` fails on it too. A copy whose framer's ``echo_valid`` loads
+every edge without a reset fails inside the first pulse of the standalone
+run (``cmd_ready 0 echo_valid 1 bist_done 0 while rst_n is low before edge
+1793``).
 
 Mutant 98 stays out of reach. Every term that reads ``ready_q`` is gated by
 the queue count, the summary flag or the corrector's ``out_valid``, all
 reset by the pulse, and ``ready_q`` loads the boundary's reset
 ``rec_ready`` at the first edge after it.
 
-Sign-off accepts at most twelve runs in the design's own bench, and a
-thirteenth in ``designs/echo_engine.json`` fails the design check
-(``fail bench/runs: 13 runs (at most 12)``). The run therefore stands in
-``signoff/echo_engine.toml`` as an extra bench of ``echo_engine_tb``, which
-counts for mutants and coverage but not at a release. ``signoff run
-signoff/echo_engine.toml --only bench,mutants`` then gave:
+Results
+~~~~~~~
+
+``signoff run signoff/echo_engine.toml --only
+design,bench,mutants,coverage`` in ``build_so2`` gave the after column.
+The before column is the run that held the standalone case as an extra
+bench (``--only bench,mutants`` in ``build_so``).
 
 =================================================  ===============  ===============
 Draw, top                                          Before           After
 =================================================  ===============  ===============
-Control logic, own bench                           14 of 20 (70%)   14 of 20 (70%)
-Control logic, all benches                         16 of 20         17 of 20
-All modules, own bench                             28 of 30 (93%)   28 of 30 (93%)
-All modules, all benches                           28 of 30         29 of 30
+Control logic, own bench                           14 of 20 (70%)   15 of 20 (75%)
+Control logic, all benches                         17 of 20         17 of 20
+All modules, own bench                             28 of 30 (93%)   29 of 30 (97%)
+All modules, all benches                           29 of 30         29 of 30
 =================================================  ===============  ===============
 
-``mutants.csv`` names ``test_mode_reset`` as the run that caught 91 and 18.
-The survivors are 14 of all modules and 98, 108 and 109 of control logic.
+``mutants.csv`` names ``short_reset`` as the run that caught 91 and 18.
+The counts with every bench are unchanged, because the standalone run had
+caught the same two as an extra bench. The own bench misses
+14 of all modules and 98, 102, 107, 108 and 109 of control logic, of which
+the stuck-cell bench catches 102 and 107. Mutant 18 belongs to the draw
+over all modules, so the control logic gains one mutant, and the aim of 16
+of 20 by the own bench is not reached.
+
+Coverage by the own bench reaches 99.3% of lines and 98.2% of branches
+(99.4% and 98.4% with the stuck-cell bench), against 98.9% and 97.6% at the
+last coverage run above, which was made before the test-mode pulses. The
+design check passes (14 of 14 items, 12 runs), and the bench passes (15 of
+15 items, echo latency 27, shot drain 171, BIST 5,131 cycles).
 
 Open points
 ~~~~~~~~~~~
 
-A release still counts the own bench alone, so the top stays at the bar
-of 14 of 20. The run relies on test-mode behaviour that the interface
-document now states (Reset), and the first command word after each pulse
-moved at the edge after it, but the bench holds it only to the model's
-acceptance window. No pulse met a walk-table write, because the model
-cannot place a table word that may be taken on either side of a pulse. No
-gate-level or coverage run was made with the new bench.
+The top's control logic stands at 15 of 20 by the own bench, one short of
+the aim. Of its survivors, 98 is out of reach as shown above, 108 and 109
+need inputs that no legal stream gives, and 102 and 107 need a faulty SRAM
+cell, which only the stuck-cell bench places.
+
+The join relies on segment 2 being drained when ``rst_n`` falls at edge
+4685, which the model derives from its drain margin and the bench now
+checks. The first command word after each release moved at the edge after
+it, but the bench holds it only to the model's acceptance window. No pulse
+met a walk-table write, because the model cannot place a table word that
+may be taken on either side of a pulse. No gate-level run
+(``--only gatesim``) was made with the new case.
