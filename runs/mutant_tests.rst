@@ -417,5 +417,13 @@ The join relies on segment 2 being drained when ``rst_n`` falls at edge
 checks. The first command word after each release moved at the edge after
 it, but the bench holds it only to the model's acceptance window. No pulse
 met a walk-table write, because the model cannot place a table word that
-may be taken on either side of a pulse. No gate-level run
-(``--only gatesim``) was made with the new case.
+may be taken on either side of a pulse.
+
+The gate-level runs of the new case passed at both levels on the final
+netlists of 8a7a78c: ``signoff run signoff/echo_engine.toml --only
+gatesim`` (``--out build/so_gs_top``, 24 of 24 items, 118 s) and
+``signoff run signoff/echo_channel.toml --only
+bench,gatesim,coverage,mutants`` (``--out build/so_bench_ch``, 24 of 24
+gate-level items). In that partition run the own bench catches 30 of 30
+mutants over all modules and 19 of 20 of control logic, as before, and
+covers 99.2% of lines and 98.5% of branches (98.2% before).
