@@ -18,16 +18,16 @@ echo_channel,wire_length_um,1.12644e+06
 echo_engine,bench_bist_cycles,5131
 echo_engine,bench_echo_latency_cycles,27
 echo_engine,bench_shot_drain_cycles,171
-echo_engine,cell_area_um2,547709
+echo_engine,cell_area_um2,548136
 echo_engine,core_area_um2,8.58095e+06
 echo_engine,die_area_um2,8.6757e+06
 echo_engine,excepted_endpoints,2324
 echo_engine,exceptions,13
-echo_engine,hold_slack_ns,0.03009
+echo_engine,hold_slack_ns,0.083219
 echo_engine,max_delays_ns,25
 echo_engine,period_ns,7.272
-echo_engine,power_mw,181.771
-echo_engine,setup_slack_ns,0.200171
+echo_engine,power_mw,181.77
+echo_engine,setup_slack_ns,0.162554
 echo_engine,synth_cells,18364
 echo_engine,timed_endpoints,41944
-echo_engine,wire_length_um,2.46674e+06
+echo_engine,wire_length_um,2.46565e+06
