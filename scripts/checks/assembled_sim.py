@@ -190,15 +190,35 @@ def stuck_cell_bench():
     return bench["top"], bench["files"], runs
 
 
-def check_scan_inputs(path):
+def check_scan_inputs(path, cases):
     """The bench must hold the scan inputs at 0, as in functional use"""
     with open(path) as handle:
         text = re.sub(r"//[^\n]*", "", handle.read())
-    for port in ("scan_en", "test_mode", "scan_in"):
+    for port in ("scan_en", "scan_in"):
         values = re.findall(rf"^\s*{port}\s*(?:<=|=)\s*([^;]+);", text, re.M)
         if len(values) != 1 or not re.fullmatch(r"(\d+'[bdh])?0+", values[0].strip()):
             raise CheckError(f"{path} sets {port} to {', '.join(values) or 'nothing'}, expected 0 once")
-    progress(f"{path} holds scan_en, test_mode and scan_in at 0")
+
+    # Allow test_mode from bit 4 of the case's control lines, and hold that bit at 0 in every case run here
+    values = [value.strip() for value in re.findall(r"^\s*test_mode\s*(?:<=|=)\s*([^;]+);", text, re.M)]
+    from_cases = [value for value in values if re.fullmatch(r"ctl_file\[[^\]]+\]\[4\]", value)]
+    constants = [value for value in values if re.fullmatch(r"(\d+'[bdh])?0+", value)]
+    if not constants or len(from_cases) + len(constants) != len(values):
+        raise CheckError(f"{path} sets test_mode to {', '.join(values) or 'nothing'}, "
+                         "expected 0 or bit 4 of the case's control lines")
+    if from_cases:
+        for case in cases:
+            ctl = need_file(os.path.join(ROOT, "tests", "cases", case, "ctl.hex"), "case control lines")
+            with open(ctl) as handle:
+                for number, line in enumerate(handle, 1):
+                    word = line.split("//")[0].strip()
+                    if not word:
+                        continue
+                    if not re.fullmatch(r"[0-9a-fA-F]+", word):
+                        raise CheckError(f"{ctl}:{number}: unreadable control line {line.strip()}")
+                    if int(word, 16) & 0x10:
+                        raise CheckError(f"{ctl}:{number}: the case sets test_mode, which this check runs at 0")
+    progress(f"{path} holds scan_en and scan_in at 0, and test_mode at 0 in cases {', '.join(cases)}")
 
 
 def judge(run, status, log_path):
@@ -291,7 +311,9 @@ def main():
     cells = os.path.join(out, "sg13g2_stdcell.v")
     write_cell_models(cells, used)
     sources = [need_file(path, "bench source") for path in [BENCH] + [f for f in bench_files if f != BENCH]]
-    check_scan_inputs(BENCH)
+    run_cases = sorted(set(CASES) | {word.split("=", 1)[1] for run in stuck_runs for word in run["plusargs"]
+                                     if word.startswith("+test=")})
+    check_scan_inputs(BENCH, run_cases)
     sources += [top_path, partition_path]
     sources += sram_sources(used, out)
     sources += [need_file(os.path.join(CELL_MODELS, "sg13g2_udp.v"), "cell primitives"), cells]
