@@ -9,10 +9,10 @@ edge. Port behaviour is given in the interface document, and these notes
 cover what you need to place the block, feed it, clock it and test it.
 
 The figures come from the layout of the flow at commit 8a7a78c, built by
-``make handoff NUM_THREADS=6``. The partition's layout is the one of
-commit 18ea01c, which that flow rebuilds byte for byte, so the
-partition's figures are from its record run on 18ea01c; the top's layout
-adds the closure stage on the routed top. The sources are the record runs
+``make handoff NUM_THREADS=6`` and streamed to GDS by the flow of
+da7e647. The partition's layout is the one of commit 18ea01c, which that
+flow rebuilds byte for byte, and the top's layout adds the closure stage
+on the routed top. The sources are the record runs on da7e647
 of the sign-off command at both levels (``signoff run signoff/NAME.toml
 --record``, "record run" below), the project's own checks on the same
 final databases (``tests/own_checks.sh``, "own check" below), the reports
@@ -26,7 +26,7 @@ Outline and pins
 ================  ====================  ====================  ===================================
 Level             Die (um)              Core (um)             Run
 ================  ====================  ====================  ===================================
-``echo_engine``   4165.44 x 2082.78     4150.08 x 2067.66     Release run of the top
+``echo_engine``   4165.44 x 2082.78     4150.08 x 2067.66     Record run of the top
 ``echo_channel``  1022.40 x 1024.38     1007.04 x 1009.26     Record run of the partition
 ================  ====================  ====================  ===================================
 
@@ -96,7 +96,7 @@ current is that power over 1.20 V. No peak current has been measured.
 ==================  ==========  ===========================  ===================================
 Load                Power (mW)  Mean current at 1.20 V (mA)  Run
 ==================  ==========  ===========================  ===================================
-Whole block         181.8       151.5                        Release run of the top
+Whole block         181.8       151.5                        Record run of the top
 Each partition      36.98       30.8                         Record run of the partition
 ==================  ==========  ===========================  ===================================
 
@@ -107,7 +107,7 @@ supplies along every pin strap, and what it leaves of the specification's
 =============================================  ================  ================  ===================================
 Drop                                           VDD               VSS               Run
 =============================================  ================  ================  ===================================
-Top, to its TopMetal2 pins                     0.130% (1.56 mV)  0.12% (1.42 mV)   Release run of the top
+Top, to its TopMetal2 pins                     0.130% (1.56 mV)  0.12% (1.42 mV)   Record run of the top
 Partition, to its TopMetal1 pins               0.096% (1.15 mV)  0.080% (0.96 mV)  Record run of the partition
 Both levels, worst drops added                 0.226% (2.71 mV)  0.199% (2.38 mV)  Sum of the above
 Left for your grid                             2.77% (33.3 mV)   2.80% (33.6 mV)   3% less the sum
@@ -192,7 +192,7 @@ Ports                                          Edge   Direction  Outside (ns)   
 ``rst_n``                                      North  In         5.0 max delay   Func and bist, 20 ns in shift
 =============================================  =====  =========  ==============  =================================
 
-The top's release run met every budget it timed, with setup slack of
+The top's record run met every budget it timed, with setup slack of
 +0.163 ns and hold slack of +0.083 ns over all modes and corners.
 The worst setup path is an input budget, ``cmd_data[4]`` into the command
 decoder (+0.164 ns in the worst-path report). In the shift mode
@@ -337,7 +337,9 @@ the partition's are the views that the top was built on.
 View                                   Contents
 =====================================  ==================================================================
 ``<level>.gds``                        The routed layout, with the SRAMs' and, at the top, the
-                                       partitions' layouts merged in
+                                       partitions' layouts merged in. Its headers carry no
+                                       dates, so a stream of the same database gives the same
+                                       bytes
 ``<level>.lef``                        An abstract with pins, obstructions and the supply straps
                                        (TopMetal2 at the top, TopMetal1 in the partition). Each pin
                                        gives the gate and diffusion areas behind it
@@ -401,12 +403,9 @@ and label, with no mismatch.
 Open items
 ----------
 
-* The top's record run on this layout failed (drc, lvs, levels): it did
-  not take the partition as signed off, since the partition's GDS had
-  been streamed again, and its DRC read 2,048 off-grid Metal1 pin markers
-  inside the flattened partitions, which the partition's own runs do not
-  read. The release run passed. A new record run is open (run record
-  "Closure ECO on the routed top").
+* Neither level carries metal or active fill, and the kit's density rules
+  were not checked at either level. You must fill the chip and check
+  density there.
 * The top's closure stage makes up at the top for two causes in the
   stages that both levels share (diodes for partition outputs legalized
   far from their gates, antenna margin kept only after a violation) and
@@ -423,7 +422,8 @@ Open items
   generated, so no fault coverage has been measured.
 * Shots shorter than 16 words are not supported (see the specification,
   Shots).
-* With the design's own bench alone, the top's control logic catches 14
-  of 20 mutants, exactly the bar (release run of the top).
+* With the design's own bench alone, the top's control logic catches 15
+  of 20 mutants, one above the bar of 14 and one short of the aim of 16
+  (release run of the top).
 * The engine places 121,440 cells against the plan's estimate of 76,500,
   within both locked ceilings (own check ``cell_count``).

@@ -225,8 +225,10 @@ and passed; its ``record`` check compared with the figures of the
 18ea01c record runs in ``runs/signoff.csv`` and passed. The failed record
 run wrote its figures to ``runs/signoff.csv`` (its power of 33.9 mW counts
 no partition); they were not kept, so the file still holds the 18ea01c
-record runs. The top therefore has no passing record run on this layout,
-and a new one (about 3.5 h) is open.
+record runs. The top therefore had no passing record run on this layout
+here. The run record "The top's record run on a stable GDS" gives the
+cause of the new bytes and of the markers, and the record run that
+passed on the same layout.
 
 The partition's release run on the same partition layout,
 ``signoff run signoff/echo_channel.toml --release`` (four cores, 15 min,

@@ -34,6 +34,8 @@ echo_engine   Outline, SRAM diodes          sign-off   +0.200   0.00      +0.030
 echo_engine   Closure ECO, first run        routed     +0.250   0.00      +0.080    0         0      548,000
 echo_engine   Closure ECO                   routed     +0.245   0.00      +0.080    0         0      548,136
 echo_engine   Closure ECO                   sign-off   +0.163   0.00      +0.083    --        0      548,136
+echo_channel  Stable GDS, record            sign-off   +0.209   0.00      +0.062    --        0      435,590
+echo_engine   Stable GDS, record            sign-off   +0.163   0.00      +0.083    --        0      548,136
 ============  ============================  =========  =======  ========  ========  ========  =====  ==========
 
 The first row and the top's first two rows ran on earlier revisions of the
@@ -56,7 +58,10 @@ flow's final report and their sign-off rows the record runs. The
 "Closure ECO" rows add the closure stage to the same mended top (flow of
 8a7a78c, whose partition is the layout of 18ea01c unchanged); their
 sign-off row is the top's release run, since its record run failed (see
-that record).
+that record). The "Stable GDS, record" rows are the record runs of both
+levels on the same layouts, streamed with cleared dates by the flow of
+da7e647 (run record "The top's record run on a stable GDS"); the top's DRC
+count there includes the kit's extra rules.
 ``runs/signoff.csv`` holds the figures of the passing sign-off runs, as
 ``signoff run --record`` wrote them.
 

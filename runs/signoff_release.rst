@@ -110,4 +110,7 @@ agree, since they read the same databases.
 These runs are release 1.0. The top was signed off again after the
 closure stage, on the flow of 8a7a78c, and the partition's release run
 repeated on its unchanged layout: run record "Closure ECO on the routed
-top", where the top's release run passed and its record run failed.
+top", where the top's release run passed and its record run failed. The
+record runs of both levels passed on the same layouts, streamed with
+cleared dates, and are release 1.1: run record "The top's record run on
+a stable GDS".

@@ -13,12 +13,13 @@ partition, and places 121,440 cells.
 
 <img src="runs/echo_engine_route.png" alt="Top level routed with its four partitions" width="560">
 
-This commit's layout is the flow of commit 8a7a78c. The partition's
-layout is the one of 18ea01c, which that flow rebuilds byte for byte (its
-final database compared), and the top's adds the closure stage on the
-routed top (run record "Closure ECO on the routed top"). Every figure
-below comes from that layout. No release is tagged on it, since the top's
-record run failed (below); the last release is 1.0 (tag `v1.0`), the
+This commit's layout is the flow of commit 8a7a78c, streamed to GDS by
+the flow of da7e647, which clears the dates in the GDS headers. The
+partition's layout is the one of 18ea01c, which that flow rebuilds byte
+for byte (its final database compared), and the top's adds the closure
+stage on the routed top (run record "Closure ECO on the routed top").
+Every figure below comes from that layout. Both levels are signed off on
+it, and it is release 1.1 (tag `v1.1`); release 1.0 (tag `v1.0`) was the
 layout of 18ea01c.
 
 ## Targets and results
@@ -29,70 +30,63 @@ are in `runs/signoff.csv`; "release run" is the same command with
 `--release`; "own check" is `tests/own_checks.sh` on the same final
 databases; "bench" is a case of the design's own testbench, run by the
 sign-off command. The commit is the one whose flow built the layout and
-whose RTL and bench were measured: the partition's figures are from its
-record run on the layout of 18ea01c (run record "Sign-off and release
-runs"), which the flow of 8a7a78c rebuilds unchanged, and the top's and
-the flat figures from the flow of 8a7a78c (run record "Closure ECO on the
-routed top").
+whose RTL and bench were measured. Both levels' sign-off figures are from
+their record runs on da7e647 (run record "The top's record run on a stable
+GDS"), the partition's layout being that of 18ea01c and the top's that of
+8a7a78c; the bench figures (mutants, coverage) are from the release runs
+on 653672e, whose `short_reset` case was extended (run record "Mutant
+survivors, the aimed reset and the latency budget"), and the flat figures
+from the flow of 8a7a78c (run record "Closure ECO on the routed top").
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV, 0.22 ns uncertainty | slack >= 0 at 7.272 ns | partition +0.209 ns; top +0.163 ns; flat across both levels +0.187 ns | record run of the partition, release run of the top; own check `flat_timing` | partition 18ea01c; top, flat 8a7a78c |
+| Setup, slow corner, 5% OCV, 0.22 ns uncertainty | slack >= 0 at 7.272 ns | partition +0.209 ns; top +0.163 ns; flat across both levels +0.187 ns | record runs; own check `flat_timing` | record runs da7e647; flat 8a7a78c |
 | Hold, fast corner, 50 ps uncertainty | slack >= 0 | partition +0.062 ns; top +0.083 ns; flat +0.080 ns | as above | as above |
 | Clock insertion, across both levels | 5.1 ns | 3.370 ns at the slow corner | own check `flat_timing` | 8a7a78c |
 | Clock skew, across both levels | 0.6 ns | 0.512 ns at the slow corner, 0.262 ns at the fast | own check `flat_timing` | 8a7a78c |
-| Echo latency | 32 cycles | 27 cycles | bench `latency`, record run of the partition, release run of the top | 18ea01c, 8a7a78c |
-| Shot drain | 200 cycles | 171 cycles | bench `workload`, record run of the partition, release run of the top | 18ea01c, 8a7a78c |
-| BIST run, all ten SRAMs, both ports of the rings | 11,999 cycles | 5,131 cycles | bench `bist`, record run of the partition, release run of the top | 18ea01c, 8a7a78c |
-| Mutants caught, all modules / control logic, design's own bench | 85% / 70% | top 93.3% / 70% (28 of 30, 14 of 20); partition 100% / 95% (30 of 30, 19 of 20) | record run of the partition, release run of the top; a release counts the own bench alone | partition 18ea01c; top 8a7a78c |
-| Coverage, lines and branches | 90% | top 99.3% / 98.0%; partition 99.2% / 98.2% | record run of the partition, release run of the top | partition 18ea01c; top 8a7a78c |
-| Static IR drop per rail | 1.5% at each level | top 0.130% (VDD), 0.12% (VSS), on ideal supplies along its TopMetal2 pin straps; partition 0.096% (VDD), on ideal supplies at its TopMetal1 pins | record run of the partition, release run of the top | partition 18ea01c; top 8a7a78c |
-| Die area (locked outline goals) | partition at most 1,048,000 um2, top at most 8,680,000 um2 | partition 1,047,326 um2 (1022.40 x 1024.38 um); top 8,675,695 um2 (4165.44 x 2082.78 um) | record run of the partition, release run of the top | partition 18ea01c; top 8a7a78c |
-| DRC, LVS and antenna | clean | partition clean, the kit's extra DRC rules included; top clean in its release run, which leaves out the extra rules; the top's record run, with them, failed on 2,048 `metal1_pin_Offgrid` markers inside the partitions, and on LVS and levels (open, below) | record run of the partition, release and record runs of the top | partition 18ea01c; top 8a7a78c |
-| Stricter antenna reading (each gate judged by the diodes joined at each metal step) | ratio 200 | 0 markers at both levels (38 on the top of 18ea01c) | own check `strict_antenna` | 8a7a78c |
+| Echo latency | 32 cycles | 27 cycles | bench `latency`, record runs | da7e647 |
+| Shot drain | 200 cycles | 171 cycles | bench `workload`, record runs | da7e647 |
+| BIST run, all ten SRAMs, both ports of the rings | 11,999 cycles | 5,131 cycles | bench `bist`, record runs | da7e647 |
+| Mutants caught, all modules / control logic, design's own bench | 85% / 70% | top 96.7% / 75% (29 of 30, 15 of 20); partition 100% / 95% (30 of 30, 19 of 20) | release runs; a release counts the own bench alone | 653672e |
+| Coverage, lines and branches | 90% | top 99.3% / 98.2%; partition 99.2% / 98.5% | release runs (own bench alone) | 653672e |
+| Static IR drop per rail | 1.5% at each level | top 0.130% (VDD), 0.12% (VSS), on ideal supplies along its TopMetal2 pin straps; partition 0.096% (VDD), on ideal supplies at its TopMetal1 pins | record runs | da7e647 |
+| Die area (locked outline goals) | partition at most 1,048,000 um2, top at most 8,680,000 um2 | partition 1,047,326 um2 (1022.40 x 1024.38 um); top 8,675,695 um2 (4165.44 x 2082.78 um) | record runs | da7e647 |
+| DRC, LVS and antenna | clean | clean at both levels, the kit's extra DRC rules included (the density rules were not run, see below) | record runs | da7e647 |
+| Stricter antenna reading (each gate judged by the diodes joined at each metal step) | ratio 200 | 0 markers at both levels (38 on the top of 18ea01c) | own check `strict_antenna` | 8a7a78c, and again on the GDS of da7e647 |
 | Scan chains | at most 1,000 flops | 28 chains of 698 to 700 flops, all shifting in simulation | own check `scan_shift` | 8a7a78c |
-| Memory BIST on each level's final netlist, and the SRAM pins' paths | BIST passes every SRAM; every SRAM input from a register or a tie | passes at both levels; 10 SRAMs, 0 faults | gate-level bench runs (`gatesim`) of the partition's record run and the top's release run; own check `sram_paths` | partition 18ea01c; top, own check 8a7a78c |
-| Assembled engine, five final netlists together | BIST names each faulty SRAM; workload passes | 6 of 6 runs pass (the harness was seen to fail on a copy of the partition netlist of 16cf7c4 with two `adc_data` pins swapped; run record "The assembled engine on its five final netlists") | own check `assembled_sim` | 8a7a78c |
+| Memory BIST on each level's final netlist, and the SRAM pins' paths | BIST passes every SRAM; every SRAM input from a register or a tie | passes at both levels; 10 SRAMs, 0 faults | gate-level bench runs (`gatesim`) of the release runs; own check `sram_paths` | 653672e; own check 8a7a78c |
+| Assembled engine, five final netlists together | BIST names each faulty SRAM; workload passes | 6 of 6 runs pass (the harness was seen to fail on a copy of the partition netlist of 16cf7c4 with two `adc_data` pins swapped; run record "The assembled engine on its five final netlists") | own check `assembled_sim` | 8a7a78c, again with the bench of 653672e |
 | Partition size | 16,000 placed cells (estimate), 32,000 (ceiling) | 24,327 placed | own check `cell_count` | 8a7a78c |
 | Top size | 12,500 placed cells (estimate), 25,000 (ceiling) | 24,132 placed | own check `cell_count` | 8a7a78c |
 | Partition utilization | 52% at the start | 52.4% at the start, 57.0% routed | own check `cell_count` | 8a7a78c |
-| Power, bench `workload`, typical corner | none | top 181.8 mW, of which each partition 36.98 mW | record run of the partition, release run of the top | partition 18ea01c; top 8a7a78c |
+| Power, bench `workload`, typical corner | none | top 181.8 mW, of which each partition 36.98 mW | record runs | da7e647 |
 
 ## What is signed off and what is open
 
-The partition is signed off on its layout of 18ea01c, which the flow of
-8a7a78c rebuilds unchanged: SIGNOFF PASS in its record run (29 checks
-passed, on 18ea01c) and in its release run (30 passed, again on
-8a7a78c). The top's release run on the layout of 8a7a78c ends in SIGNOFF
-PASS (31 passed), but its record run on the same layout ends in SIGNOFF
-FAIL (27 passed; failed: drc, lvs, levels), so the top is not signed off
-with the kit's extra DRC rules on this layout (run record "Closure ECO on
-the routed top"). `runs/signoff.csv` keeps the figures of the passing
-record runs of 18ea01c, and `signoff/pending` is empty. The own checks
-all pass on the final databases of 8a7a78c, the stricter antenna reading
-included. The RTL is frozen at commit 0fff18b, with one later change, the
-walk corrector's three-entry table-write queue (commit 103a009, from a
+Both levels are signed off on this layout. The partition's record run
+(29 checks passed) and the top's record run (30 passed, the kit's extra
+DRC rules included, the partition taken as signed off by its own record
+run) end in SIGNOFF PASS on commit da7e647, and both levels' release runs
+end in SIGNOFF PASS on commit 653672e (run record "The top's record run on
+a stable GDS"). `runs/signoff.csv` holds the figures of those record runs,
+and `signoff/pending` is empty. The own checks all pass on the final
+databases of 8a7a78c, the stricter antenna reading again on the GDS files
+of da7e647, and `reset_four_state` and `assembled_sim` again with the
+bench of 653672e. The RTL is frozen at commit 0fff18b, with one later change,
+the walk corrector's three-entry table-write queue (commit 103a009, from a
 failing unit test).
+
+The top's earlier record run on 8a7a78c failed, because the flow had
+streamed the partition's GDS again with new dates in its headers, which no
+run of the partition had judged. The stream now runs only on new content
+and clears the dates (`flow/gds_dates.py`), so the same database always
+gives the same GDS bytes, by which the top's sign-off finds the
+partition's verdict. The 2,048 off-grid Metal1 pin markers that the failed
+run read inside the flattened partitions lie in the kit's SRAM layouts,
+which sign-off leaves out wherever a judged level places them.
 
 Open, each with the run that gave its figure:
 
-- The top's record run on 8a7a78c failed. The flow had streamed the
-  partition's GDS again, with new bytes in its header, after the
-  partition's record run, and the top's record run started before the
-  partition's release run had judged the new file, so its `levels` check
-  found no run of the partition's own for that GDS, and it checked inside
-  the partitions: LVS asked for the partition's netlist, and the DRC's
-  main deck read 2,048 `metal1_pin_Offgrid` markers ("features on a 5 nm
-  grid") in all four partitions, between y = 100 and 200 um. The
-  partition's own record and release runs read no marker of that rule on
-  the same geometry, and the extra-rule decks read none at the top. The
-  top's release run, which started after the partition's release run,
-  took the partition as signed off and passed. The cure is a new record
-  run of the top (about 3.5 h) now that the partition's GDS is judged, and
-  a look at why the flattened partitions read off grid; neither fitted in
-  this round. That failing run wrote its figures to `runs/signoff.csv`
-  (among them 33.9 mW of power, which counts no partition); they were not
-  kept.
 - The closure stage runs at the top only. Its two causes lie in earlier
   stages that both levels share, and are not fixed there: the global
   routing stage's diodes for gates that partition outputs drive are
@@ -111,15 +105,22 @@ Open, each with the run that gave its figure:
   and the top's 24,132 are 97% of its locked ceiling. The specification's
   Size section gives the count by unit (`scripts/size_table.py`).
 - Mutants: with the design's own bench alone, the top's control logic
-  catches 14 of 20, exactly the bar of 70%; the aim of 16 was not reached.
-  Of the six control survivors, two lost resets (91, 98) cannot show in
-  functional mode, two need a faulty SRAM cell (102, 107), one needs a
-  shot shorter than the specification allows (108) and one count bit is
-  unreachable (109). The stuck-cell bench (`tb/stuck_cell_tb.sv`), which
-  does not count at a release, catches 102 and 107. The all-modules
-  draw's two survivors are a third lost reset (18) and a read enable that
-  changes only while its SRAM is disabled (14) (run record "Mutant
-  survivors, the aimed reset and the latency budget").
+  catches 15 of 20 (75%) in its release run, above the bar of 70% but short
+  of the aim of 16. The `short_reset` case now ends with reset pulses
+  between two edges in test mode, where `rst_n` reaches every reset root
+  directly, and catches the lost resets 91 and 18 that no functional reset
+  can show. Of the five control survivors, one lost reset (98) cannot show
+  at a port in either mode, two need a faulty SRAM cell (102, 107), one
+  needs a shot shorter than the specification allows (108) and one count
+  bit is unreachable (109). The stuck-cell bench (`tb/stuck_cell_tb.sv`),
+  which does not count at a release, catches 102 and 107. The all-modules
+  draw's one survivor is a read enable that changes only while its SRAM is
+  disabled (14) (run record "Mutant survivors, the aimed reset and the
+  latency budget").
+- Neither level carries metal or active fill, and no run checked the
+  kit's density rules: sign-off leaves them out unless asked ("density was
+  not checked" in every run), since fill belongs to the chip. Fill and its
+  density check are left to integration.
 - The top's Liberty views are optimistic against flat timing by up to
   0.286 ns on `scan_en` setup and 0.195 ns on `rst_n`, both far from
   binding (integration notes, Views against flat timing).
@@ -176,7 +177,8 @@ shared the machine: `make handoff` from a clean checkout 2 h 25 min (the
 partition 58 min, the top 1 h 27 min), to which the top's closure stage of
 8a7a78c adds 30 min (1,778 s); the partition's sign-off 29 to 31
 min; the top's sign-off 3 h 4 min (its record run), 3 h 1 min of it in
-DRC with the kit's extra rules; the own checks 1 h 43 min. In one command
+DRC with the kit's extra rules, and 2 h 15 min (DRC 2 h 8 min) in its
+record run on da7e647; the own checks 1 h 43 min. In one command
 that is about 7 h 45 min on a machine as loaded as this one was; the top's
 DRC took 1 h 57 min on the layout of 16cf7c4 on a less loaded machine. The
 clean checkout's own `make signoff` run, which was stopped in the top's
@@ -184,7 +186,10 @@ sign-off, is in the run record "Sign-off and release runs".
 
 Every stage keeps its database under `build/flow/LEVEL/` and runs again only
 when the content of its inputs changes. Results repeat exactly at one
-thread count, which is part of each stage's key. The hand-off views of each
+thread count, which is part of each stage's key. The GDS stream clears the
+dates in its headers, so a stream of the same database gives the same
+bytes, and the top's sign-off still finds the partition's verdict after a
+rebuild. The hand-off views of each
 level are in `build/flow/LEVEL/handoff/` (see the integration notes, Views).
 
 The own checks cover only what `signoff` does not measure:
