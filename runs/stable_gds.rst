@@ -109,8 +109,10 @@ budget"). The release runs below ran on the final bench.
 Release runs
 ------------
 
-Both release runs ran on commit 653672e, after both record runs, so that
-their ``record`` checks compared with the new figures. The partition's,
+Both release runs ran after the record runs of their levels, so that
+their ``record`` checks compared with the new figures: the partition's on
+commit 653672e, and the top's on 88fef81, which differs from it only by
+the top's figures in ``runs/signoff.csv``. The partition's,
 ``signoff run signoff/echo_channel.toml --release -j 4 --out
 build/so_rel_ch`` (01:00 to 01:19)::
 

@@ -34,7 +34,7 @@ whose RTL and bench were measured. Both levels' sign-off figures are from
 their record runs on da7e647 (run record "The top's record run on a stable
 GDS"), the partition's layout being that of 18ea01c and the top's that of
 8a7a78c; the bench figures (mutants, coverage) are from the release runs
-on 653672e, whose `short_reset` case was extended (run record "Mutant
+on the bench of 653672e, whose `short_reset` case was extended (run record "Mutant
 survivors, the aimed reset and the latency budget"), and the flat figures
 from the flow of 8a7a78c (run record "Closure ECO on the routed top").
 
@@ -67,8 +67,9 @@ Both levels are signed off on this layout. The partition's record run
 (29 checks passed) and the top's record run (30 passed, the kit's extra
 DRC rules included, the partition taken as signed off by its own record
 run) end in SIGNOFF PASS on commit da7e647, and both levels' release runs
-end in SIGNOFF PASS on commit 653672e (run record "The top's record run on
-a stable GDS"). `runs/signoff.csv` holds the figures of those record runs,
+end in SIGNOFF PASS with the bench of 653672e, the partition's on that
+commit and the top's on 88fef81, which adds its record figures (run
+record "The top's record run on a stable GDS"). `runs/signoff.csv` holds the figures of those record runs,
 and `signoff/pending` is empty. The own checks all pass on the final
 databases of 8a7a78c, the stricter antenna reading again on the GDS files
 of da7e647, and `reset_four_state` and `assembled_sim` again with the
