@@ -36,6 +36,7 @@ module record_builder (
 );
 
   localparam int DEPTH = 4;
+  localparam int SUMMARIES = 4;
 
   logic [7:0]  shot_numbers [2];
   logic [7:0]  echo_shot;
@@ -45,19 +46,21 @@ module record_builder (
   logic [71:0] slot [DEPTH];
   logic [DEPTH-1:0] slot_clk;
   logic [DEPTH-1:0] slot_write;
+  logic [2:0]  read_position;
+  logic [2:0]  write_position;
   logic [1:0]  read_pointer;
   logic [1:0]  write_pointer;
   logic [2:0]  count;
   logic [2:0]  count_after_pop;
 
+  logic [22:0] summary_q [SUMMARIES];
+  logic [2:0]  summary_mark_q [SUMMARIES];
+  logic [1:0]  summary_read_q;
+  logic [1:0]  summary_write_q;
+  logic [2:0]  summary_count_q;
   logic        summary_pending;
-  logic [2:0]  summary_ahead;
-  logic [7:0]  summary_shot;
-  logic [2:0]  summary_records;
-  logic        summary_dropped;
-  logic        summary_lost;
-  logic [1:0]  summary_bank;
-  logic [7:0]  summary_overflow;
+  logic [22:0] summary_head;
+  logic [22:0] summary_new;
   logic [79:0] summary_word;
 
   logic [2:0]  shot_records;
@@ -109,8 +112,9 @@ module record_builder (
     end
   end
 
-  // Choose the word to send: records ahead of the summary, the summary, then the rest
-  assign send_summary = ready_q & summary_pending & (summary_ahead == 3'd0);
+  // Choose the word to send: records ahead of the oldest summary, that summary, then the rest
+  assign summary_pending = (summary_count_q != 3'd0);
+  assign send_summary = ready_q & summary_pending & (read_position == summary_mark_q[summary_read_q]);
   assign send_slot    = ready_q & ~send_summary & (count != 3'd0);
   assign send_direct  = ready_q & echo_valid & (count == 3'd0) & ~summary_pending;
   assign send         = send_summary | send_slot | send_direct;
@@ -140,21 +144,23 @@ module record_builder (
     assign slot[i] = slot_q;
   end
 
+  // Count queue positions modulo 8, so that a summary can mark the records ahead of it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer  <= 2'd0;
-      write_pointer <= 2'd0;
-      count         <= 3'd0;
+      read_position  <= 3'd0;
+      write_position <= 3'd0;
     end else begin
-      read_pointer  <= read_pointer + {1'b0, send_slot};
-      write_pointer <= write_pointer + {1'b0, push};
-      count         <= count_after_pop + {2'b00, push};
+      read_position  <= read_position + {2'b00, send_slot};
+      write_position <= write_position + {2'b00, push};
     end
   end
 
-  // Count records and drops of the shot; a summary that finds the previous one still
-  // waiting is lost, which needs rec_ready low for about a whole shot
-  assign new_summary = echo_shot_end & (~summary_pending | send_summary);
+  assign read_pointer  = read_position[1:0];
+  assign write_pointer = write_position[1:0];
+  assign count         = write_position - read_position;
+
+  // Count records and drops of the shot
+  assign new_summary = echo_shot_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,35 +177,39 @@ module record_builder (
     end
   end
 
-  // Hold the summary behind the records of its shot
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      summary_pending  <= 1'b0;
-      summary_ahead    <= 3'd0;
-      summary_shot     <= 8'd0;
-      summary_records  <= 3'd0;
-      summary_dropped  <= 1'b0;
-      summary_lost     <= 1'b0;
-      summary_bank     <= 2'd0;
-      summary_overflow <= 8'd0;
-    end else if (new_summary) begin
-      summary_pending  <= 1'b1;
-      summary_ahead    <= count_after_pop + {2'b00, push};
-      summary_shot     <= echo_shot;
-      summary_records  <= shot_records + {2'b00, accepted};
-      summary_dropped  <= shot_dropped;
-      summary_lost     <= echo_lost;
-      summary_bank     <= window_bank;
-      summary_overflow <= (drop & (overflow_count != 8'hFF)) ? overflow_count + 8'd1 : overflow_count;
-    end else if (send_summary) begin
-      summary_pending <= 1'b0;
-    end else if (send_slot & (summary_ahead != 3'd0)) begin
-      summary_ahead <= summary_ahead - 3'd1;
+  // Queue each summary behind the records of its shot. The merger takes a summary at once
+  // and holds a channel for at most a few shots, so four entries never fill
+  assign summary_new = {
+    echo_shot,
+    shot_records + {2'b00, accepted},
+    shot_dropped,
+    echo_lost,
+    window_bank,
+    (drop & (overflow_count != 8'hFF)) ? overflow_count + 8'd1 : overflow_count
+  };
+
+  always_ff @(posedge clk) begin
+    if (new_summary) begin
+      summary_q[summary_write_q]      <= summary_new;
+      summary_mark_q[summary_write_q] <= write_position + {2'b00, push};
     end
   end
 
-  assign summary_word = {1'b1, summary_shot, summary_records, summary_dropped, summary_lost,
-                         summary_bank, summary_overflow, 56'd0};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      summary_read_q  <= 2'd0;
+      summary_write_q <= 2'd0;
+      summary_count_q <= 3'd0;
+    end else begin
+      summary_read_q  <= summary_read_q + {1'b0, send_summary};
+      summary_write_q <= summary_write_q + {1'b0, new_summary};
+      summary_count_q <= summary_count_q + {2'b00, new_summary} - {2'b00, send_summary};
+    end
+  end
+
+  assign summary_head = summary_q[summary_read_q];
+  assign summary_word = {1'b1, summary_head[22:15], summary_head[14:12], summary_head[11],
+                         summary_head[10], summary_head[9:8], summary_head[7:0], 56'd0};
 
   // Register the word next to the pins
   always_comb begin

@@ -58,6 +58,9 @@ module buffer_fifo #(
     logic [2:0]           reads_in_flight;
     logic                 sram_idle;
     logic                 skid_valid;
+    logic                 read_want;
+    logic                 write_want;
+    logic                 write_turn_q;
     logic                 read_issue;
     logic                 skid_direct;
     logic                 push_direct;
@@ -76,8 +79,11 @@ module buffer_fifo #(
     assign reads_in_flight = {2'b00, read_pipe_q[0]} + {2'b00, read_pipe_q[1]} + {2'b00, read_pipe_q[2]};
     assign sram_idle = sram_idle_q;
 
-    // Reads win the port, so the stream keeps its word a cycle
-    assign read_issue = (sram_count_q != 9'd0) && ((prefetch_level + reads_in_flight) < 3'(PREFETCH));
+    // Reads and spills from a full skid take turns at the single port, so that neither
+    // side waits more than a cycle while the other one is busy
+    assign read_want = (sram_count_q != 9'd0) && ((prefetch_level + reads_in_flight) < 3'(PREFETCH));
+    assign write_want = (skid_count_q == 4'(SKID)) && !skid_direct && (sram_count_q != 9'd256);
+    assign read_issue = read_want && !(write_want && write_turn_q);
     // Direct moves look at the prefetch count before this cycle's pop, to keep the
     // read side out of the write side's timing
     assign skid_direct = skid_valid && sram_idle && (prefetch_count_q < 3'(PREFETCH));
@@ -85,7 +91,7 @@ module buffer_fifo #(
 
     // Spill to the SRAM only from a full skid, so that a short stop of the stream
     // never sends words on a write and read round trip through the single port
-    assign skid_write = (skid_count_q == 4'(SKID)) && !skid_direct && !read_issue && (sram_count_q != 9'd256);
+    assign skid_write = write_want && !read_issue;
     assign push_skid = push_valid && !push_direct;
     assign skid_leave = skid_direct || skid_write;
     assign absorbed = skid_leave || push_direct;
@@ -164,7 +170,11 @@ module buffer_fifo #(
             sram_count_q <= 9'd0;
             read_pipe_q <= 3'b000;
             sram_idle_q <= 1'b1;
+            write_turn_q <= 1'b0;
         end else begin
+            if (read_want && write_want) begin
+                write_turn_q <= !write_turn_q;
+            end
             if (skid_write) begin
                 sram_write_addr_q <= sram_write_addr_q + 8'd1;
             end

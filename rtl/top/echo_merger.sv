@@ -43,6 +43,8 @@ module echo_merger (
     logic        out_room;
     logic        header_now;
     logic        header_fits;
+    logic        header_move;
+    logic        record_move;
     logic        record_fits;
     logic [7:0]  window_words;
     logic [9:0]  channel_drops;
@@ -134,10 +136,13 @@ module echo_merger (
     assign grant_any = (eligible != 4'b0000);
     assign header_now = (summary_seen_q == 4'b1111);
     assign out_room = (buffer_skid_free > {3'b000, out_valid});
-    assign grant = (grant_any && out_room && !header_now) ? (4'b0001 << grant_channel) : 4'b0000;
-    assign grant_word = head[grant_channel];
     assign record_fits = (buffer_count + {9'd0, out_valid}) < RECORD_LIMIT;
     assign header_fits = (buffer_count + {9'd0, out_valid}) < HEADER_LIMIT;
+    // A word that the record buffer will not take is dropped without waiting for room
+    assign header_move = header_now && (out_room || !header_fits);
+    assign record_move = grant_any && !header_now && (out_room || !record_fits);
+    assign grant = record_move ? (4'b0001 << grant_channel) : 4'b0000;
+    assign grant_word = head[grant_channel];
 
     // Add up the records that the partitions dropped, as their summaries report
     always_comb begin
@@ -189,7 +194,7 @@ module echo_merger (
             overflow <= channel_drops;
             job_valid <= 1'b0;
 
-            if (header_now && out_room) begin
+            if (header_move) begin
                 // Hand the shot to the framer and the window reader together
                 summary_seen_q <= 4'b0000;
                 out_valid <= header_fits;
@@ -198,7 +203,7 @@ module echo_merger (
                 job_discard <= !header_fits;
                 job_has_bank <= ~summary_dropped_q;
                 job_bank <= {summary_bank_q[3], summary_bank_q[2], summary_bank_q[1], summary_bank_q[0]};
-            end else if (grant_any && out_room) begin
+            end else if (record_move) begin
                 round_robin_q <= grant_channel + 2'd1;
                 if (record_fits) begin
                     out_valid <= 1'b1;
