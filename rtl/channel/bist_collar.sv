@@ -50,6 +50,7 @@ module bist_collar (
   logic [1:0] port_b_delay;
   logic [1:0] data_delay;
   logic       collar_enable;
+  logic       awake_q;
   logic       collar_clk;
   logic       walk_mismatch;
   logic       ring_a_mismatch;
@@ -64,8 +65,17 @@ module bist_collar (
     end
   end
 
+  // Keep the collar clock running through a reset, so that the synchronous reset below acts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      awake_q <= 1'b0;
+    end else begin
+      awake_q <= 1'b1;
+    end
+  end
+
   // Run the collar clock only around a BIST run and its last compares
-  assign collar_enable = bist_en | walk_en | check_q | check_delay[0] | check_delay[1];
+  assign collar_enable = bist_en | walk_en | check_q | check_delay[0] | check_delay[1] | ~awake_q;
 
   clock_gate u_collar_gate (
     .clk       (clk),
@@ -74,8 +84,9 @@ module bist_collar (
     .gated_clk (collar_clk)
   );
 
-  // Register the commands for each port
-  always_ff @(posedge collar_clk or negedge rst_n) begin
+  // Register the commands for each port, with a synchronous reset so that the SRAM
+  // enables change only at a clock edge
+  always_ff @(posedge collar_clk) begin
     if (!rst_n) begin
       walk_en     <= 1'b0;
       walk_men    <= 1'b0;
