@@ -41,6 +41,46 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization -repair_tns $repair_tns_percent
+
+# Take out chains of single-fanout rebuffers. Setup repair strings them on paths whose
+# global-route estimate reads far worse than the extracted wires, and the ECO repairs
+# setup again on extracted wires.
+set next_rebuffer [dict create]
+set has_previous [dict create]
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [$load getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      dict set next_rebuffer [$inst getName] [[lindex $loads 0] getName]
+      dict set has_previous [[lindex $loads 0] getName] 1
+    }
+  }
+}
+set chain_cells {}
+dict for {name -} $next_rebuffer {
+  if {[dict exists $has_previous $name]} continue
+  set chain [list $name]
+  while {[dict exists $next_rebuffer [lindex $chain end]]} {
+    lappend chain [dict get $next_rebuffer [lindex $chain end]]
+  }
+  if {[llength $chain] >= $route_rebuffer_chain} {
+    puts "Rebuffer chain of [llength $chain] from [lindex $chain 0] removed"
+    lappend chain_cells {*}$chain
+  }
+}
+if {[llength $chain_cells]} {
+  remove_buffers {*}$chain_cells
+}
+puts "Rebuffer chains: [llength $chain_cells] cells removed"
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin -max_utilization $max_utilization
 repair_design -slew_margin $route_design_margin -cap_margin $route_design_margin
 global_route -start_incremental

@@ -92,14 +92,17 @@ for {set pass 0} {1} {incr pass} {
       dict set endpoints [get_full_name $pin] $slack
     }
   }
+  # Take the delay cell where setup has room for it, else the smaller buffer
   set fixable [dict create]
   dict for {name slack} $endpoints {
     set room [get_property [get_pins $name] slack_max]
-    if {$room < $mend_hold_cell_room} {
+    if {$room >= $mend_hold_cell_room} {
+      dict set fixable $name [list $slack $mend_hold_cell]
+    } elseif {$room >= $mend_hold_buffer_room} {
+      dict set fixable $name [list $slack $mend_hold_buffer]
+    } else {
       puts [format "Mend: hold endpoint %s at %.3f ns has %.3f ns of setup room, left" $name $slack $room]
-      continue
     }
-    dict set fixable $name $slack
   }
   puts "Mend: pass $pass, [dict size $endpoints] hold endpoints under [format %.3f $mend_hold_margin] ns, [dict size $fixable] with setup room"
   if {![dict size $fixable]} break
@@ -110,14 +113,15 @@ for {set pass 0} {1} {incr pass} {
   set before [cell_states]
   global_route -start_incremental
   set dbu [$block getDbUnitsPerMicron]
-  dict for {name slack} $fixable {
+  dict for {name choice} $fixable {
+    lassign $choice slack hold_cell
     set pin [get_pins $name]
     set box [[sta::sta_to_db_pin $pin] getBBox]
     set cell_name [free_name mend_hold]
-    insert_buffer -buffer_cell $mend_hold_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+    insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -load_pins $pin \
       -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
       -buffer_name $cell_name -net_name ${cell_name}_net
-    puts [format "Mend: %s before %s (hold %.3f ns)" $mend_hold_cell $name $slack]
+    puts [format "Mend: %s before %s (hold %.3f ns)" $hold_cell $name $slack]
   }
   legalize_new $before
   route_changes $before mend

@@ -149,6 +149,8 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 set route_design_margin 40
 set route_setup_margin 0.05
 set route_hold_margin 0.1
+# Shortest chain of single-fanout rebuffers that the routing stage takes out again
+set route_rebuffer_chain 4
 set antenna_iterations 5
 set antenna_margin 10
 # The kit's limit on a gate's cumulative metal ratio without a diode (Ant.b)
@@ -170,6 +172,8 @@ set eco_buffer sg13g2_buf_4
 set mend_hold_margin 0.08
 set mend_hold_cell sg13g2_dlygate4sd1_1
 set mend_hold_cell_room 0.5
+set mend_hold_buffer sg13g2_buf_1
+set mend_hold_buffer_room 0.2
 set mend_hold_passes 3
 # Route the SRAM pins' nets again in the ECO, since the top's window buffer lost a pin's access point without it
 set eco_reroute_macro_pins 1
