@@ -39,10 +39,44 @@ foreach check {-max_capacitance -max_slew} {
 }
 puts "Mend: [dict size $drivers] drivers of nets over their limits"
 
+# Shrink the delay cells of earlier hold repairs on paths that miss setup, one step at
+# a time, and keep a step only where hold at that cell stays above the margin. A hold
+# repair on an earlier stage's estimate can leave a delay cell far larger than the
+# extracted wires need.
+set before [cell_states]
+global_route -start_incremental
+set smaller [dict create sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 \
+  sg13g2_dlygate4sd1_1 sg13g2_buf_1]
+set candidates [dict create]
+foreach path_end [find_timing_paths -scenes slow -path_delay max -slack_max $mend_setup_margin \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set inst [$block findInst [file dirname [get_full_name $pin]]]
+    if {$inst ne "NULL" && [dict exists $smaller [[$inst getMaster] getName]]} {
+      dict set candidates [$inst getName] $inst
+    }
+  }
+}
+set shrunk 0
+dict for {name inst} $candidates {
+  while {[dict exists $smaller [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster [dict get $smaller $master]]
+    set hold [get_property [get_pins $name/X] slack_min]
+    if {$hold < $mend_hold_margin} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      break
+    }
+    puts [format "Mend: %s from %s to %s (hold %.3f ns)" $name $master [dict get $smaller $master] $hold]
+    incr shrunk
+  }
+}
+puts "Mend: [dict size $candidates] delay cells on setup paths, $shrunk steps taken"
+
 if {[dict size $drivers]} {
   # Give each driver the next drive strength of its kind
-  set before [cell_states]
-  global_route -start_incremental
   set sized 0
   dict for {name cell} $drivers {
     set inst [sta::sta_to_db_inst $cell]
@@ -58,12 +92,14 @@ if {[dict size $drivers]} {
       }
     }
   }
+  puts "Mend: $sized drivers resized"
+}
+if {[dict size $drivers] || $shrunk} {
   detailed_placement
   check_placement -verbose
-
-  puts "Mend: $sized drivers resized"
   route_changes $before mend
 } else {
+  global_route -end_incremental
   file copy -force $build/reports/eco_drc.rpt $build/reports/mend_drc.rpt
 }
 

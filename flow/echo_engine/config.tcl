@@ -169,6 +169,8 @@ set eco_hold_buffer_room 0.2
 set eco_buffer sg13g2_buf_4
 # Hold margin on the wires extracted after the ECO, the delay cell for it, the setup
 # room it needs, and the passes of insertion and routing that the mend may take
+# Setup slack under which the mend shrinks the delay cells on a path
+set mend_setup_margin 0.0
 set mend_hold_margin 0.08
 set mend_hold_cell sg13g2_dlygate4sd1_1
 set mend_hold_cell_room 0.5
