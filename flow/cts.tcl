@@ -64,6 +64,12 @@ if {[llength $partitions]} {
 }
 report_clock_latency -scenes slow -include_internal_latency -digits 3 > $build/reports/clock_latency.txt
 report_clock_latency -scenes fast -include_internal_latency -digits 3 >> $build/reports/clock_latency.txt
+
+# Read the constraints once more, since the balancing moved the mean arrival that the
+# port budgets count from. Budgets from the earlier mean made hold repair put large
+# delay cells on input paths that later miss setup.
+load_constraints
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
