@@ -8,11 +8,21 @@ north edge facing the host-side packer, and its test pins on the west
 edge. Port behaviour is given in the interface document, and these notes
 cover what you need to place the block, feed it, clock it and test it.
 
-The figures come from the layout of the flow at commit 8a7a78c, built by
+The block to place is release 1.1 (commit 8871091), the last layout that
+is signed off, and the figures below are its own unless a section says
+otherwise. It is the layout of the flow at commit 8a7a78c, built by
 ``make handoff NUM_THREADS=6`` and streamed to GDS by the flow of
 da7e647. The partition's layout is the one of commit 18ea01c, which that
 flow rebuilds byte for byte, and the top's layout adds the closure stage
-on the routed top. The sources are the record runs on da7e647
+on the routed top. Release 1.0 is commit 332afbb, the layout of the flow
+of 18ea01c at both levels.
+
+The flow of the current commit, for release 1.2, places spare cells at
+both levels and has no closure stage, so it no longer rebuilds release
+1.1. That flow has been laid out once, at commit c821948, and the layout
+misses setup at both levels and is not signed off (see Open items).
+
+The sources of the figures are the record runs on da7e647
 of the sign-off command at both levels (``signoff run signoff/NAME.toml
 --record``, "record run" below), the project's own checks on the same
 final databases (``tests/own_checks.sh``, "own check" below), the reports
@@ -222,7 +232,8 @@ Scan test runs at 25 MHz (40 ns):
 1. Hold ``rst_n`` high and set ``test_mode`` to 1. Every reset then follows
    ``rst_n`` directly, so no shifted bit reaches a reset.
 2. Set ``scan_en`` to 1, drive ``scan_in`` before each rising edge and read
-   ``scan_out`` before the next one. 700 edges load every chain.
+   ``scan_out`` before the next one. As many edges as the longest chain
+   has flops (700 in release 1.1) load every chain.
 3. Set ``scan_en`` to 0 for the capture edge. In the shift mode both
    ``scan_en`` and ``test_mode`` are timed as inputs with the west edge's
    4.0 ns budget, so ``scan_en`` may change between the last shift edge and
@@ -231,9 +242,9 @@ Scan test runs at 25 MHz (40 ns):
 5. After the test, set ``test_mode`` to 0 and pulse ``rst_n``, because the
    synchronizer and reset pipe flops are in the chains and hold scan data.
 
-All clock gates open while ``scan_en`` is 1. No chain inverts. The chains,
-from the hand-off's scan description, which the own check ``scan_shift``
-shifts through on the final netlists:
+All clock gates open while ``scan_en`` is 1. No chain inverts. The chains
+of release 1.1, from the hand-off's scan description, which the own check
+``scan_shift`` shifts through on the final netlists:
 
 ====================  =====================  =========================  =================================================
 Chains                ``scan_in`` bits       Flops                      Contents
@@ -243,7 +254,7 @@ Channel c (0 to 3)    6c to 6c+5             699 each, 700 on bit 7     The part
 Top                   24 to 27               699, 699, 699, 698         Top flops
 ====================  =====================  =========================  =================================================
 
-The 28 chains hold all 19,572 flops of the engine. The hand-off gives them
+The 28 chains hold all 19,572 flops of release 1.1. The hand-off gives them
 twice: ``echo_engine_scan.stil``, a STIL description with each chain's
 ``scan_in`` and ``scan_out`` pins, its length and its ordered cells, for a
 pattern generator, and ``scan_order.txt``, the same order as plain text.
@@ -275,18 +286,25 @@ Cycles from ``bist_start`` to ``bist_done``    5,131   11,999  Bench case ``bist
 Spare cells
 -----------
 
-Both levels hold clusters of spare cells for a change made in metal alone
-(specification, Spare cells). Each partition holds 35 clusters of 16 cells
+Release 1.1 has no spare cells. The flow of the current commit places
+clusters of spare cells at both levels for a change made in metal alone
+(specification, Spare cells). In that flow's layout at commit c821948,
+which is not signed off, each partition holds 35 clusters of 16 cells
 over its whole core, and the top 63 clusters of 8 cells over the band of
 its units, north of the partitions' boundary strips, with one more by the
-west test pins. Every logic cell lies within 150 um of a cluster's centre
-(own check ``spare_reach``). The spare flops sit in the scan chains of
-their level and are clocked, reset and scan-enabled like every other flop,
-so the scan chain description and the chain lengths below include them.
-The spare gates, their tie cells and tie nets are marked dont-touch in the
-final databases. An ECO that uses a spare cell clears that mark first,
-rewires the pins it needs away from the tie net, and routes the changed
-nets. The cells stay placed, so such a change alters only metal and vias.
+west test pins (run record "Release 1.2: first layout of both levels with
+spare cells and the shared closure rules"). The pattern is meant to keep every logic cell
+within 150 um of a cluster's centre, but the own check ``spare_reach`` has
+not run on that layout.
+
+The spare flops sit in the scan chains of their level and are clocked,
+reset and scan-enabled like every other flop, so the chains of that layout
+hold more flops than the release 1.1 chains under Test. Their lengths were
+not recorded. The spare gates, their tie cells and tie nets are marked
+dont-touch in the final databases. An ECO that uses a spare cell clears
+that mark first, rewires the pins it needs away from the tie net, and
+routes the changed nets. The cells stay placed, so such a change alters
+only metal and vias.
 
 Antenna data at the pins
 ------------------------
@@ -310,8 +328,9 @@ Outputs                                          --                        0.706
 
 The diffusion on every input is a diode (``sg13g2_antennanp``) that the
 block places inside its core beside the pin, and your antenna check counts
-it. Both levels place such diodes at global routing, and the router's
-repair adds a few more where its check still finds a net over the rule:
+it. In release 1.1 both levels place such diodes at global routing, and
+the router's repair adds a few more where its check still finds a net over
+the rule:
 
 ============================================  ==================  ==================  =====================
 Diodes                                        In each partition   At the top          Run
@@ -332,7 +351,7 @@ The SRAM diodes sit just outside each SRAM's pin edge, one on every net
 into its input pins, clock pins aside, because the router's antenna check
 leaves out the Metal2 that the SRAM's LEF gives each pin. At the top, 144
 of the repair's diodes came in the ECO stage, after it rerouted 2,024 nets.
-The top's closure stage puts a diode beside each gate that the router
+Release 1.1's closure stage puts a diode beside each gate that the router
 reads within its 10% margin of the limit where no diffusion guards it,
 counting on a net from a partition output the steps up to the one where it
 credits the partition pin's diffusion (run record "Closure ECO on the
@@ -438,10 +457,18 @@ Open items
 * Neither level carries metal or active fill, and the kit's density rules
   were not checked at either level. You must fill the chip and check
   density there.
-* The top's closure stage makes up at the top for two causes in the
+* The layout of the release 1.2 flow at commit c821948 misses setup
+  at the slow corner, by 0.234 ns in the partition and 0.154 ns at the
+  top, and holds +0.030 and +0.035 ns at the fast corner, under the
+  flow's margin of 0.08 ns (the flow's final reports, run record "Release
+  1.2: first layout of both levels with spare cells and the shared closure
+  rules"). No sign-off run was made on it, and the own checks
+  ``spare_reach`` and ``diode_reach`` did not run on it. Place release
+  1.1 until a layout of that flow is signed off.
+* In release 1.1 the top's closure stage makes up for two causes in the
   stages that both levels share (diodes for partition outputs legalized
   far from their gates, antenna margin kept only after a violation) and
-  for the ECO stage's hold repair on estimated wires; five of its diodes
+  for the ECO stage's hold repair on estimated wires. Five of its diodes
   sit 26 to 61 um from their gates, whose ratios the stricter reading
   passes (run record "Closure ECO on the routed top").
 * Clock skew across both levels is 0.512 ns at the slow corner against the

@@ -145,10 +145,12 @@ the order is free.
 The decoder accepts table data words at most every second cycle, lowering
 ``cmd_ready`` in between, and accepts none in the first 32 cycles after a
 shot start. While a table packet is open, that pause holds every word, the
-control word that would end the packet included. The decoder also lowers
-``cmd_ready`` for one cycle after a shot-number word and after the last
-word of a register packet, because each of these takes two operations on
-the partitions' configuration bus. Other words are accepted one per cycle.
+control word that would end the packet included. While shots start less
+than 33 cycles apart, an open table packet and every word behind it wait.
+The decoder also lowers ``cmd_ready`` for one cycle after a shot-number
+word and after the last word of a register packet, because each of these
+takes two operations on the partitions' configuration bus. Other words are
+accepted one per cycle.
 
 Faulty input:
 
@@ -183,8 +185,9 @@ Address  Name                   Bits   Reset  Description
 0x01     ``undershoot_shift``   3:0    4      k of the undershoot filter, 1 to 8, as above
 0x02     ``undershoot_level``   9:0    0      Undershoot filter input while the sample is at full scale
 0x03     ``holdoff``            7:0    16     Samples after the last full-scale sample with the ambient frozen
-0x04+i   ``coeff_i``            7:0    see    Matched-filter coefficient h[i], signed, i = 0 to TAPS/2-1 (0 to 2);
-                                              reset values 8, 16, 24
+0x04+i   ``coeff_i``            7:0    see    Matched-filter coefficient h[i], signed, i = 0 to TAPS/2-1, with
+                                              TAPS 6 or 8 (0 to 2 in this design). Reset values 8, 16
+                                              and 24 for coeff_0 to coeff_2, 32 for coeff_3, 0 above
 0x10     ``cfar_scale``         7:0    48     Threshold factor, unsigned, in sixteenths
 0x11     ``cfar_offset``        15:0   256    Threshold offset, signed
 0x12     ``peak_shift``         3:0    4      Right shift of the peak for the peak-curve index
@@ -225,7 +228,8 @@ Bits     Field           Description
 63:62    type            1
 61:54    shot            Shot number
 53:42    records         Records of channel c in bits 3c+44 to 3c+42 (0 to 4), a record
-                         later dropped at the full record buffer included
+                         later dropped at the full record buffer included; one dropped
+                         at a partition's record queue not
 41:38    dropped         Bit c: channel c had no free ring bank, so it has no windows
 37:34    lost            Bit c: channel c detected more than four echoes
 33:26    overflow        Records dropped since the last header, at a full record buffer or
@@ -278,7 +282,8 @@ waiting. The word offered on ``echo_data`` and the one held behind it are
 not counted, so a stream that stalls while idle keeps its first 194 records
 and headers. Dropped records are counted in the overflow field of the next
 header to leave the record buffer, which after a stall is the first header
-queued behind those two words.
+queued behind those two words. The window of a record dropped at the full
+record buffer still follows its header.
 
 Window words wait in the window buffer (256 words, two shots of 16
 windows). A channel's ring bank is released once its windows for that shot
@@ -293,8 +298,8 @@ windows when its window reader reaches that shot, after the windows of
 every earlier shot have been read. The merger holds each
 channel's stream after its summary until the summaries of all four
 channels for that shot have arrived, so no record of shot n+1 leaves
-before header n. When 64 shots are waiting, the header of a further shot
-is dropped and its banks are released unread.
+before header n. A header that finds 256 words waiting in the record
+buffer is dropped, and its banks are released unread.
 
 Memory BIST
 -----------
@@ -306,11 +311,12 @@ functional logic is held in reset, so ``cmd_ready`` and ``echo_valid`` are
 low and samples are ignored. The run applies March C- to port A of all ten
 SRAMs in parallel, then to port B of the four window rings. When it ends,
 ``bist_done`` rises and ``bist_fail`` shows, for each SRAM, whether any read
-differed from the expected data. Both stay until the next start. The
-functional logic leaves reset when the run ends. Counting the first edge at
-which ``bist_done`` is high as edge 0, edge 2 is the first edge at which
-``adc_data`` and ``adc_shot`` are taken, and ``cmd_ready`` is low through
-edge 2, so the first command word can move at edge 3. A shot whose
+differed from the expected data. Both stay until the next start. After a
+start taken at edge s, ``bist_done`` and ``bist_fail`` are low from edge
+s+2. The functional logic leaves reset when the run ends. Counting the
+first edge at which ``bist_done`` is high as edge 0, edge 2 is the first
+edge at which ``adc_data`` and ``adc_shot`` are taken, and ``cmd_ready``
+is low through edge 2, so the first command word can move at edge 3. A shot whose
 ``adc_shot`` came during the run is not searched. The SRAM contents are then
 undefined, and every walk table must be reloaded. The run takes 5,200
 cycles at most from the edge that takes ``bist_start`` to the rise of
@@ -335,8 +341,9 @@ Commit near a shot start                       Taken by the shot at edge t if co
                                                free for t-7 to t
 Control word near a shot start, while a        Pending commits held back for shots at k+3 and later, and free
 commit is pending                              for k+1 and k+2
-Shot start while a table packet is open        The packet pauses for 32 cycles and then continues. It commits
-                                               with its last word
+Shot start while a table packet is open        The packet pauses for 32 cycles and then continues, and makes no
+                                               progress while shots start less than 33 cycles apart. It
+                                               commits with its last word
 Table packet for a channel whose earlier       The new words overwrite the earlier table in the standby half,
 complete table has committed but not yet       and the new table takes effect at the first shot after the new
 swapped                                        packet's commit. If the new packet is cut short, the swap stays
@@ -371,7 +378,9 @@ Port                 Dir   Width  Edge   Description
 ===================  ====  =====  =====  =====================================================
 ``clk``              in    1      north  Clock
 ``rst_n``            in    1      north  Reset from the top's reset pipe, already bypassed in
-                                         test mode
+                                         test mode. The partition takes ``adc_data`` and
+                                         ``adc_shot`` from the first edge at which ``rst_n``
+                                         is high
 ``scan_en``          in    1      west   Scan shift enable
 ``test_mode``        in    1      west   Test mode
 ``scan_in``          in    6      west   Scan chain inputs
@@ -409,9 +418,11 @@ at edge t+2. A commit driven after edge t is taken by every shot whose
 after edge t holds pending commits back from the shot taken at edge t on,
 while the shot taken at edge t-1 still loads them. A commit with bit 0 set
 arms the table swap, which stays armed through suspends until a shot start
-loads the staged set. A table word goes to entry ``cfg_addr`` of the
-standby half. When it meets an echo's table read it waits in a three-entry
-queue and is written in the next cycle without a read.
+loads the staged set. A shot-number packet reaches each partition as a
+register write of the number to 0x7F followed by a commit. A table word
+goes to entry ``cfg_addr`` of the standby half. When it meets an echo's
+table read it waits in a three-entry queue and is written in the next
+cycle without a read.
 
 Record stream. ``rec_valid`` marks a one-cycle transfer; there is no
 handshake in the cycle itself. The partition sends a word only in a cycle
@@ -434,9 +445,11 @@ Bits     Field           Description
 61:0     record          As in the output record word, channel field 0
 =======  ==============  ===============================================================
 
-A summary follows the last record of each shot. A summary that finds the
-previous one still waiting for ``rec_ready`` is lost, with its counts,
-which needs ``rec_ready`` low for about a whole shot. The summary word:
+A summary follows the last record of each shot. The partition holds up to
+four summaries, each behind the records of its shot, while ``rec_ready`` is
+low. The top's merger takes a summary as soon as it arrives, except while it
+holds the channel for a header, so the four are never all in use. The
+summary word:
 
 
 =======  ==============  ===============================================================
@@ -444,7 +457,7 @@ Bits     Field           Description
 =======  ==============  ===============================================================
 79       kind            1
 78:71    shot            Shot number
-70:68    records         Records of the shot, 0 to 4
+70:68    records         Records of the shot that entered the queue, 0 to 4
 67       dropped         No free ring bank at the shot start
 66       lost            More than four echoes
 65:64    bank            Ring bank of the shot's windows, not valid when dropped is 1
@@ -464,8 +477,9 @@ driven after edge t is on ``win_data`` after edge t+3. ``win_release`` high
 after edge t frees the oldest bank in use; the top releases a bank after
 its last read of that bank's windows, and also for a shot with no windows
 but a bank. The release takes effect at edge t+2, and a shot marker that
-reaches the window capture at that edge already finds the bank free. A
-release while no bank is in use is ignored.
+reaches the window capture at that edge already finds the bank free. The
+shot marker taken at edge t reaches the window capture at edge t+16, with
+6 or 8 taps alike. A release while no bank is in use is ignored.
 
 ==============================================  =================================================================
 Case                                            Outcome
@@ -481,9 +495,9 @@ that the shot did not get (dropped)             March data after a BIST run, or 
                                                 window = 1
 Read and release of one bank                    A read driven no later than the release returns the old shot's
                                                 word. A later read of that bank may return the next shot's words
-Release taking effect at the edge where a       The shot takes the bank that the release frees
-shot marker reaches the window capture, with
-all four banks in use
+Release taking effect at the edge where a       The shot takes the bank that the release frees. A release driven
+shot marker reaches the window capture, with    after edge t+14 or earlier gives the shot taken at edge t its
+all four banks in use                           bank, and one driven after edge t+15 does not
 ``bist_hold`` rising during traffic             Records, summaries and windows in flight are lost, as at the top
 ==============================================  =================================================================
 
@@ -493,4 +507,6 @@ compares each read whose ``bist_check`` was high with the background
 ``bist_data`` in every bit, two edges after the SRAM's clock edge, using
 the functional read-data registers. A ring port's fail flag covers the
 port that ``bist_port_b`` selected. The three flags clear in the first
-cycle of a run, when ``bist_en`` rises.
+cycle of a run, when ``bist_en`` rises. ``bist_hold`` driven after edge t
+resets the functional logic after edge t+1. After it falls, the second
+edge is the first that takes ``adc_data``.

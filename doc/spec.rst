@@ -97,13 +97,15 @@ in 0 to 1023.
 Matched filter
 ~~~~~~~~~~~~~~
 
-With TAPS taps (even, 6 to 12; 6 in this design, the count that brings the
-partition nearest its estimate) and coefficients
-h[i] = ``coeff_i`` for i < TAPS/2, mirrored as h[TAPS-1-i] = h[i]::
+With TAPS taps (6 or 8, the counts at which f holds the exact sum; 6 in
+this design) and coefficients h[i] = ``coeff_i`` for i < TAPS/2, mirrored
+as h[TAPS-1-i] = h[i]::
 
     f[n] = (sum over i = 0 to TAPS-1 of h[i] * y[n-i]) >> 6
 
-y[m] for m < 0 is 0. f is 16-bit signed and never saturates.
+y[m] for m < 0 is 0. f is 16-bit signed and never saturates, because y lies
+in -1023 to 2046 and each h[i] in -128 to 127, which bounds the magnitude of
+f by 24,552 at 6 taps and 32,736 at 8.
 
 CFAR detector
 ~~~~~~~~~~~~~

@@ -7,36 +7,38 @@ gates, on placement parasitics with ideal clocks. Overflow is the global
 router's estimate on the placed database. Area is the standard cells'
 (macros and partitions aside). A dash means not measured at that stage.
 
-============  ============================  =========  =======  ========  ========  ========  =====  ==========
-Level         Run                           Stage      WNS ns   TNS ns    Hold ns   Overflow  DRC    Area um2
-============  ============================  =========  =======  ========  ========  ========  =====  ==========
-echo_channel  Chains ending in their band   placement  -0.052   -0.05     -0.242    --        --     424,983
-echo_channel  Chains ending at their pins   placement  +0.046   0.00      -0.239    0         --     396,748
-echo_engine   Boundary logic free           placement  +0.131   0.00      -0.271    --        --     479,981
-echo_engine   Boundary logic in strips      placement  -0.001   -0.00     -0.271    --        --     481,553
-echo_engine   Boundary registers kept       placement  -0.007   -0.01     -0.269    0         --     495,992
-echo_channel  ECO mended                    routed     +0.231   0.00      +0.028    0         0      431,501
-echo_channel  Whole sign-off run            sign-off   +0.227   0.00      +0.039    --        0      431,912
-echo_engine   First route                   routed     -0.086   -0.09     +0.027    0         0      568,695
-echo_engine   ECO buffers upsized           routed     +0.356   0.00      +0.075    0         0      568,294
-echo_engine   First sign-off, no DRC        sign-off   -0.025   --        +0.074    --        --     --
-echo_channel  Reset out of the gates        sign-off   +0.269   0.00      +0.012    --        0      423,230
-echo_channel  Register names, reset timed   sign-off   +0.276   0.00      +0.034    --        0      431,040
-echo_engine   Buffers stacked               routing    --       --        --        0         851    --
-echo_engine   Buffers side by side          routed     +0.112   0.00      +0.081    0         0      553,040
-echo_engine   Mended, sign-off              sign-off   +0.074   0.00      +0.080    --        0      553,040
-echo_channel  Input diodes                  sign-off   +0.218   0.00      +0.034    --        0      431,490
-echo_engine   Input diodes                  sign-off   +0.261   0.00      +0.082    --        0      555,284
-echo_channel  Outline, SRAM diodes          routed     +0.226   0.00      +0.056    0         0      435,590
-echo_channel  Outline, SRAM diodes          sign-off   +0.209   0.00      +0.062    --        0      435,590
-echo_engine   Outline, SRAM diodes          routed     +0.249   0.00      +0.010    0         0      547,709
-echo_engine   Outline, SRAM diodes          sign-off   +0.200   0.00      +0.030    --        0      547,709
-echo_engine   Closure ECO, first run        routed     +0.250   0.00      +0.080    0         0      548,000
-echo_engine   Closure ECO                   routed     +0.245   0.00      +0.080    0         0      548,136
-echo_engine   Closure ECO                   sign-off   +0.163   0.00      +0.083    --        0      548,136
-echo_channel  Stable GDS, record            sign-off   +0.209   0.00      +0.062    --        0      435,590
-echo_engine   Stable GDS, record            sign-off   +0.163   0.00      +0.083    --        0      548,136
-============  ============================  =========  =======  ========  ========  ========  =====  ==========
+============  ============================  =========  =======  ============  ========  ============  =====  ============
+Level         Run                           Stage      WNS ns   TNS ns        Hold ns   Overflow      DRC    Area um2
+============  ============================  =========  =======  ============  ========  ============  =====  ============
+echo_channel  Chains ending in their band   placement  -0.052   -0.05         -0.242    --            --     424,983
+echo_channel  Chains ending at their pins   placement  +0.046   0.00          -0.239    0             --     396,748
+echo_engine   Boundary logic free           placement  +0.131   0.00          -0.271    --            --     479,981
+echo_engine   Boundary logic in strips      placement  -0.001   -0.00         -0.271    --            --     481,553
+echo_engine   Boundary registers kept       placement  -0.007   -0.01         -0.269    0             --     495,992
+echo_channel  ECO mended                    routed     +0.231   0.00          +0.028    0             0      431,501
+echo_channel  Whole sign-off run            sign-off   +0.227   0.00          +0.039    --            0      431,912
+echo_engine   First route                   routed     -0.086   -0.09         +0.027    0             0      568,695
+echo_engine   ECO buffers upsized           routed     +0.356   0.00          +0.075    0             0      568,294
+echo_engine   First sign-off, no DRC        sign-off   -0.025   --            +0.074    --            --     --
+echo_channel  Reset out of the gates        sign-off   +0.269   0.00          +0.012    --            0      423,230
+echo_channel  Register names, reset timed   sign-off   +0.276   0.00          +0.034    --            0      431,040
+echo_engine   Buffers stacked               routing    --       --            --        0             851    --
+echo_engine   Buffers side by side          routed     +0.112   0.00          +0.081    0             0      553,040
+echo_engine   Mended, sign-off              sign-off   +0.074   0.00          +0.080    --            0      553,040
+echo_channel  Input diodes                  sign-off   +0.218   0.00          +0.034    --            0      431,490
+echo_engine   Input diodes                  sign-off   +0.261   0.00          +0.082    --            0      555,284
+echo_channel  Outline, SRAM diodes          routed     +0.226   0.00          +0.056    0             0      435,590
+echo_channel  Outline, SRAM diodes          sign-off   +0.209   0.00          +0.062    --            0      435,590
+echo_engine   Outline, SRAM diodes          routed     +0.249   0.00          +0.010    0             0      547,709
+echo_engine   Outline, SRAM diodes          sign-off   +0.200   0.00          +0.030    --            0      547,709
+echo_engine   Closure ECO, first run        routed     +0.250   0.00          +0.080    0             0      548,000
+echo_engine   Closure ECO                   routed     +0.245   0.00          +0.080    0             0      548,136
+echo_engine   Closure ECO                   sign-off   +0.163   0.00          +0.083    --            0      548,136
+echo_channel  Stable GDS, record            sign-off   +0.209   0.00          +0.062    --            0      435,590
+echo_engine   Stable GDS, record            sign-off   +0.163   0.00          +0.083    --            0      548,136
+echo_channel  Spare cells, first layout     routed     -0.234   not measured  +0.030    not measured  0      not measured
+echo_engine   Spare cells, first layout     routed     -0.154   not measured  +0.035    not measured  0      not measured
+============  ============================  =========  =======  ============  ========  ============  =====  ============
 
 The first row and the top's first two rows ran on earlier revisions of the
 RTL. The routed rows are on extracted parasitics after the clock tree: the
@@ -59,9 +61,15 @@ flow's final report and their sign-off rows the record runs. The
 8a7a78c, whose partition is the layout of 18ea01c unchanged); their
 sign-off row is the top's release run, since its record run failed (see
 that record). The "Stable GDS, record" rows are the record runs of both
-levels on the same layouts, streamed with cleared dates by the flow of
+levels on the same layouts, which are release 1.1 (commit 8871091), streamed with cleared dates by the flow of
 da7e647 (run record "The top's record run on a stable GDS"); the top's DRC
-count there includes the kit's extra rules.
+count there includes the kit's extra rules. The "Spare cells, first
+layout" rows are the flow of c821948, with spare cells at both levels and
+no closure stage, built from an empty build folder (run record "Release
+1.2: first layout of both levels with spare cells and the shared closure
+rules"). Their WNS and hold come from the flow's final report and their
+DRC count from the router. That record gives no TNS, overflow or area,
+and no sign-off run was made on the layout.
 ``runs/signoff.csv`` holds the figures of the passing sign-off runs, as
 ``signoff run --record`` wrote them. The run record "The top's timing views against flat
 timing" covers a run that wrote only the top's views of the release

@@ -9,25 +9,48 @@ table, and keeps up to four echo records and their waveform windows per shot.
 The top level (`echo_engine`) decodes the in-band command stream, merges the
 channels' records onto one 64-bit output stream, and holds the memory BIST
 controller. The design holds ten SRAMs, two at the top and two in each
-partition, and places 121,440 cells.
+partition.
 
-<img src="runs/echo_engine_route.png" alt="Top level routed with its four partitions" width="560">
+<img src="runs/echo_engine_route.png" alt="Top level of release 1.1, routed with its four partitions" width="560">
 
-This commit's layout is the flow of commit 8a7a78c, streamed to GDS by
-the flow of da7e647, which clears the dates in the GDS headers. The
-partition's layout is the one of 18ea01c, which that flow rebuilds byte
-for byte (its final database compared), and the top's adds the closure
-stage on the routed top (run record "Closure ECO on the routed top").
-Every figure below comes from that layout. Both levels are signed off on
-it, and it is release 1.1 (tag `v1.1`); release 1.0 (tag `v1.0`) was the
-layout of 18ea01c.
+## Releases and this commit
 
-## Targets and results
+The repository has no tags. A release is named by its commit, and you
+rebuild its layout from a checkout of that commit.
 
-The specification's targets against the measured results. "Record run"
-is `signoff run signoff/NAME.toml --record` on each level, whose figures
-are in `runs/signoff.csv`; "release run" is the same command with
-`--release`; "own check" is `tests/own_checks.sh` on the same final
+| Release | Commit | Layout | Sign-off |
+|---|---|---|---|
+| 1.0 | 332afbb | Flow of 18ea01c at both levels | Signed off at both levels |
+| 1.1 | 8871091 | Partition of 18ea01c, top of 8a7a78c (the closure stage added on the routed top), streamed by the flow of da7e647 | Signed off at both levels |
+
+At this commit `make handoff` runs the flow for release 1.2, which places
+clusters of spare cells at both levels (specification, Spare cells) and
+has no closure stage, so it cannot rebuild the layout of release 1.1. This
+flow was last laid out at commit c821948, from an empty build folder (run
+record "Release 1.2: first layout of both levels with spare cells and the
+shared closure rules"). That layout misses setup at both levels and is not
+signed off, and its misses stand in `signoff/pending`. The RTL and flow
+changes made after c821948 have not been laid out.
+
+| Figure | Specification | Partition | Top |
+|---|---|---|---|
+| Setup, slow corner | slack >= 0 | -0.234 ns | -0.154 ns |
+| Hold, fast corner | slack >= 0 | +0.030 ns | +0.035 ns |
+| Router DRC markers, antenna violations | 0 | 0, 0 | 0, 0 |
+| Spare cell clusters | -- | 35 of 16 cells | 63 of 8 cells |
+
+These figures come from the flow's final reports on that layout. Hold
+meets the specification but stays under the 0.08 ns margin that the flow
+aims at. No sign-off run was made on the layout, the own checks
+`spare_reach` and `diode_reach` did not run on it, and flat skew was not
+measured.
+
+## Release 1.1: targets and results
+
+The specification's targets against the measured results of release 1.1.
+"Record run" is `signoff run signoff/NAME.toml --record` on each level,
+whose figures are in `runs/signoff.csv`; "release run" is the same command
+with `--release`; "own check" is `tests/own_checks.sh` on the same final
 databases; "bench" is a case of the design's own testbench, run by the
 sign-off command. The commit is the one whose flow built the layout and
 whose RTL and bench were measured. Both levels' sign-off figures are from
@@ -63,51 +86,46 @@ from the flow of 8a7a78c (run record "Closure ECO on the routed top").
 
 ## What is signed off and what is open
 
-Both levels are signed off on this layout. The partition's record run
+Release 1.1 is signed off at both levels. The partition's record run
 (29 checks passed) and the top's record run (30 passed, the kit's extra
 DRC rules included, the partition taken as signed off by its own record
 run) end in SIGNOFF PASS on commit da7e647, and both levels' release runs
 end in SIGNOFF PASS with the bench of 653672e, the partition's on that
 commit and the top's on 88fef81, which adds its record figures (run
-record "The top's record run on a stable GDS"). `runs/signoff.csv` holds the figures of those record runs,
-and `signoff/pending` is empty. The own checks all pass on the final
+record "The top's record run on a stable GDS"). `runs/signoff.csv` holds
+the figures of those record runs. The own checks all pass on the final
 databases of 8a7a78c, the stricter antenna reading again on the GDS files
 of da7e647, and `reset_four_state` and `assembled_sim` again with the
-bench of 653672e. The RTL is frozen at commit 0fff18b, with one later change,
-the walk corrector's three-entry table-write queue (commit 103a009, from a
-failing unit test).
+bench of 653672e. The RTL of release 1.1 is the one frozen at commit
+0fff18b, with the walk corrector's three-entry table-write queue (commit
+103a009) added.
 
-The top's earlier record run on 8a7a78c failed, because the flow had
-streamed the partition's GDS again with new dates in its headers, which no
-run of the partition had judged. The stream now runs only on new content
-and clears the dates (`flow/gds_dates.py`), so the same database always
-gives the same GDS bytes, by which the top's sign-off finds the
-partition's verdict. The 2,048 off-grid Metal1 pin markers that the failed
-run read inside the flattened partitions lie in the kit's SRAM layouts,
-which sign-off leaves out wherever a judged level places them.
+This commit is not signed off. `signoff/pending` lists the setup misses of
+its flow's last layout and the own checks that have not run on it (see
+Releases and this commit).
 
-Open, each with the run that gave its figure:
+Open in release 1.1, each with the run that gave its figure:
 
-- The closure stage runs at the top only. Its two causes lie in earlier
-  stages that both levels share, and are not fixed there: the global
-  routing stage's diodes for gates that partition outputs drive are
-  legalized up to 201 um from their gates, and the route, ECO and mend
-  stages repair antennas with the margin only after a violation without
-  it; the ECO stage's hold repair still estimates the wires of the nets
-  that it changes. The partition passes the stricter reading (0 markers)
-  and holds +0.062 ns without the stage. Five of the stage's 64 diodes
-  sit 26 to 61 um from their gates, where the rows above the partitions
-  are full; the stricter reading passes their gates (run record "Closure
-  ECO on the routed top").
+- The top needs its closure stage, which makes up for three faults of
+  the stages that both levels share in that flow: diodes for gates that
+  partition outputs drive are legalized up to 201 um from their gates,
+  the route, ECO and mend stages keep the antenna margin only after a
+  violation without it, and the ECO stage's hold repair estimates the
+  wires of the nets that it changes. Five of the stage's 64 diodes sit 26
+  to 61 um from their gates, where the rows above the partitions are
+  full, and the stricter reading passes their gates (run record "Closure
+  ECO on the routed top"). The flow of this commit has no closure stage.
+  Its shared stages place those diodes on padded sites beside the gates,
+  keep the margin in the route, ECO and mend stages, and judge hold on
+  extracted wires in the mend stage.
 - Clock skew across both levels is 0.512 ns at the slow corner, within the
-  specification's 0.6 ns but up from 0.390 ns on the layout of 16cf7c4
-  (`flat_timing`).
+  specification's 0.6 ns (`flat_timing`).
 - The engine places 121,440 cells against the plan's estimate of 76,500,
   and the top's 24,132 are 97% of its locked ceiling. The specification's
   Size section gives the count by unit (`scripts/size_table.py`).
 - Mutants: with the design's own bench alone, the top's control logic
   catches 15 of 20 (75%) in its release run, above the bar of 70% but short
-  of the aim of 16. The `short_reset` case now ends with reset pulses
+  of the aim of 16. The `short_reset` case ends with reset pulses
   between two edges in test mode, where `rst_n` reaches every reset root
   directly, and catches the lost resets 91 and 18 that no functional reset
   can show. Of the five control survivors, one lost reset (98) cannot show
@@ -172,15 +190,17 @@ it in parts, in this order:
 
 The parts' wall times, measured on the layout of 18ea01c while other runs
 shared the machine: `make handoff` from a clean checkout 2 h 25 min (the
-partition 58 min, the top 1 h 27 min), to which the top's closure stage of
-8a7a78c adds 30 min (1,778 s); the partition's sign-off 29 to 31
+partition 58 min, the top 1 h 27 min), to which release 1.1's closure stage
+added 30 min (1,778 s) at the top; the partition's sign-off 29 to 31
 min; the top's sign-off 3 h 4 min (its record run), 3 h 1 min of it in
 DRC with the kit's extra rules, and 2 h 15 min (DRC 2 h 8 min) in its
 record run on da7e647; the own checks 1 h 43 min. In one command
 that is about 7 h 45 min on a machine as loaded as this one was; the top's
 DRC took 1 h 57 min on the layout of 16cf7c4 on a less loaded machine. The
 clean checkout's own `make signoff` run, which was stopped in the top's
-sign-off, is in the run record "Sign-off and release runs".
+sign-off, is in the run record "Sign-off and release runs". On the flow of
+c821948 the top's hand-off took about 2 h (run record "Release 1.2: first
+layout of both levels with spare cells and the shared closure rules").
 
 Every stage keeps its database under `build/flow/LEVEL/` and runs again only
 when the content of its inputs changes. Results repeat exactly at one
@@ -197,7 +217,7 @@ The own checks cover only what `signoff` does not measure:
 | `sram_paths` | Traces each SRAM's enables and data to their registers in the final netlists |
 | `cell_count` | Counts each level's placed cells against the locked ceilings |
 | `spare_reach` | Holds every placed cell of a level within the settings' `spare_reach` of a complete spare cluster |
-| `diode_reach` | Holds every antenna diode within 25 um (or the level's `diode_reach` or `closure_diode_reach`) of the pin that it guards |
+| `diode_reach` | Holds every antenna diode within the level's `antenna_diode_reach` (25 um) of the pin that it guards, and within that reach beyond the pin-side halo for an SRAM pin |
 | `reset_four_state` | Simulates the final netlists from an unknown state through reset |
 | `scan_shift` | Shifts a pattern through every one of the 28 chains of the final netlists |
 | `flat_timing` | Times both levels' netlists and parasitics together in OpenSTA |
