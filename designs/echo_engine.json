@@ -59,7 +59,7 @@
       "+test=config",
       "+test=table",
       "+test=windows",
-      "+test=stall",
+      "+test=stall,overload,drain,drain_headers,drain_random",
       "+test=reset",
       "+test=short_reset",
       "+test=clipped",

@@ -10,7 +10,9 @@ tests/cases/NAME/, from the reference model in model/echo_model.py.
                                           fail if tests/cases differs
 
 Every run is deterministic. A run whose expected output would depend on
-timing that the specification leaves open is rejected with the reason.
+timing that the specification leaves open is rejected with the reason. The
+runs that drop records on purpose are written with only what the stimulus
+decides, and the bench checks them by invariants (FLAG_SCOREBOARD).
 """
 
 import argparse
@@ -34,6 +36,7 @@ FLAG_BIST = 1
 FLAG_LATENCY = 2
 FLAG_DRAIN = 4
 FLAG_DRAINED_AT_RESET = 8
+FLAG_SCOREBOARD = 16
 # A run that enters test mode holds rst_n low for this many edges before test_mode rises
 TEST_MODE_AFTER_RESET = 4
 # A shot's end marker is in the walk corrector's second stage in the cycle before
@@ -1069,6 +1072,187 @@ def check_random(expected, info):
     assert len(expected["results"][-1]["echoes"]) > 60
 
 
+# Runs checked by invariants
+
+# Which records a full queue or a full record buffer drops depends on cycle timing that
+# the documents leave open. These runs expect only what the stimulus decides (every
+# record word, and each header's shot, echo counts, lost bits and errors), and the bench
+# checks the order and the drop counts by invariants.
+FLAT_LEVEL = 150
+PULSE_HEIGHT = 350
+# Two-sample pulses whose echoes a fixed threshold of 100 keeps apart
+PULSE_SAMPLES = (2, 9, 16, 23)
+SCOREBOARD_SETUP = [("window_enable", 0), ("cfar_scale", 0), ("cfar_offset", 100)]
+
+
+def flat_run(edges, seed):
+    """Samples at FLAT_LEVEL, plus or minus one count, after a reset and the setup packet."""
+    run = new_run(edges, seed, ambient=FLAT_LEVEL)
+    rng = random.Random(seed)
+    run["quiet"] = [True] * edges
+    for channel in range(4):
+        run["ambient"][channel] = [FLAT_LEVEL - 1 + pick(rng, 0, 2) for _ in range(2 * edges)]
+    reset(run, 0)
+    offer(run, register_packet(4, SCOREBOARD_SETUP), RESET_EDGES)
+    return run
+
+
+def short_pulse(run, channel, start, sample, rng):
+    height = PULSE_HEIGHT - 10 + pick(rng, 0, 20)
+    for offset in (0, 1):
+        run["pulse"][channel][2 * start + sample + offset] += height
+
+
+def stall_shots(run, starts, first, last):
+    for edge in range(starts[first], starts[last]):
+        run["ready"][edge] = 0
+
+
+def overload():
+    """Back-to-back 16-word shots with four echoes in every channel, 17 words for every 16 cycles."""
+    count = 48
+    run = flat_run(400 + 16 * count + SHOT + 420, seed=14)
+    rng = random.Random(114)
+    starts = mark_shots(run, 400, count, spacing=16)
+    for start in starts:
+        for channel in range(4):
+            for sample in PULSE_SAMPLES:
+                short_pulse(run, channel, start, sample, rng)
+    return run, {"flags": FLAG_SCOREBOARD, "scoreboard": True}
+
+
+def check_overload(expected, info):
+    result = expected["results"][-1]
+    assert len(result["headers"]) == 48
+    assert all(kept == [4] * 4 for kept in result["kept"]), result["kept"]
+
+
+def drain():
+    """A stall of 300 shots of 40 words with sparse echoes, then the drain at one word a cycle."""
+    stalled = 300
+    count = stalled + 20
+    run = flat_run(400 + 40 * count + SHOT + 420, seed=15)
+    rng = random.Random(115)
+    starts = mark_shots(run, 400, count, spacing=40)
+    for number, start in enumerate(starts):
+        for channel in range(4):
+            if (number + channel) % 3 == 0:
+                short_pulse(run, channel, start, 24, rng)
+    stall_shots(run, starts, 0, stalled)
+    return run, {"flags": FLAG_SCOREBOARD, "scoreboard": True}
+
+
+def check_drain(expected, info):
+    result = expected["results"][-1]
+    assert len(result["headers"]) == 320
+    for number, kept in enumerate(result["kept"]):
+        assert kept == [int((number + c) % 3 == 0) for c in range(4)], (number, kept)
+
+
+def drain_headers():
+    """A stall of 300 shots of 20 words without echoes, then the drain of their headers."""
+    stalled = 300
+    count = stalled + 30
+    run = flat_run(400 + 20 * count + SHOT + 420, seed=16)
+    starts = mark_shots(run, 400, count, spacing=20)
+    stall_shots(run, starts, 0, stalled)
+    return run, {"flags": FLAG_SCOREBOARD, "scoreboard": True}
+
+
+def check_drain_headers(expected, info):
+    result = expected["results"][-1]
+    assert len(result["headers"]) == 330 and not result["records"]
+
+
+def drain_random():
+    """Seeded shots of 16 to 100 words with zero to four echoes per channel, and a long stall."""
+    count = 100
+    rng = random.Random(117)
+    lengths = [pick(rng, 16, 100) for _ in range(count)]
+    run = flat_run(400 + sum(lengths) + SHOT + 420, seed=17)
+    starts = [400]
+    for length in lengths[:-1]:
+        starts.append(starts[-1] + length)
+    for start in starts:
+        run["shot"][start] = 1
+    for start, length in zip(starts, lengths):
+        for channel in range(4):
+            fitting = [s for s in PULSE_SAMPLES if s + 8 < 2 * length]
+            for sample in fitting[:pick(rng, 0, len(fitting))]:
+                short_pulse(run, channel, start, sample, rng)
+    stall_shots(run, starts, 20, 60)
+    return run, {"flags": FLAG_SCOREBOARD, "scoreboard": True}
+
+
+def check_drain_random(expected, info):
+    result = expected["results"][-1]
+    assert len(result["headers"]) == 100
+    assert len(result["records"]) > 600
+
+
+def scoreboard_expectation(stim):
+    """Record words and header fields that the stimulus alone decides, for each segment."""
+    segments = model.find_segments(stim)
+    schedule = model.schedule_commands(stim, segments)
+    model.check_commands(schedule, segments, stim)
+    results = []
+    for number, segment in enumerate(segments):
+        adc_from = segment["adc_from"]
+        commands = [item for item in schedule if item["segment"] == number]
+        starts = model.shot_starts(stim, segment, adc_from)
+        shots = model.shot_layout(starts, adc_from, segment["end"])
+        states, errors = model.replay_commands(commands, starts)
+        if errors:
+            raise model.StimulusError("a run checked by invariants takes no command errors")
+        words = model.segment_words(stim, segment, adc_from)
+
+        # configuration of every word
+        reset_registers = {address: spec[3] for address, spec in model.REGISTERS.items()}
+        settings = [[model.settings_from(reset_registers)] * len(words) for _ in range(4)]
+        for index, (shot, state) in enumerate(zip(shots, states)):
+            if any(state["registers"][c][0x13] for c in range(4)):
+                raise model.StimulusError("shot %d captures windows, whose drain the bench "
+                                          "cannot check by invariants" % index)
+            stop = shots[index + 1]["word"] if index + 1 < len(shots) else len(words)
+            for channel in range(4):
+                config = model.settings_from(state["registers"][channel])
+                settings[channel][shot["word"]:stop] = [config] * (stop - shot["word"])
+        signals = [model.channel_model([w[c] for w in words], settings[c]) for c in range(4)]
+
+        result = {"records": [], "headers": [], "kept": [], "windows": [], "echoes": []}
+        for index, (shot, state) in enumerate(zip(shots, states)):
+            if not shot["complete"]:
+                raise model.StimulusError("shot %d is cut by its segment's end" % index)
+            first = 2 * shot["word"]
+            last = first + 2 * shot["length"] - 1
+            counts = []
+            lost = 0
+            for channel in range(4):
+                samples, _corrected, filtered, margin = signals[channel]
+                runs, determined = model.find_echoes(first, last, margin)
+                if not determined:
+                    raise model.StimulusError("shot %d needs samples beyond its segment" % index)
+                echoes = [model.measure_echo(s, e, first, last, samples, filtered, margin)
+                          for s, e in runs]
+                if len(echoes) > 4:
+                    lost |= 1 << channel
+                counts.append(min(len(echoes), 4))
+                config = model.settings_from(state["registers"][channel])
+                for echo_index, echo in enumerate(echoes[:4]):
+                    correction, _source = model.walk_correction(
+                        echo, state["tables"][channel], config["peak_shift"])
+                    time = (echo["lead"] - correction) & 0xFFFF
+                    result["records"].append(model.record_word(
+                        channel, echo_index, state["number"], echo["clipped"], time,
+                        echo["width"], echo["peak"], 0))
+                    result["echoes"].append(dict(echo, shot=index, channel=channel))
+            result["headers"].append(model.header_word(state["number"], counts, 0, lost, 0, 0, 0))
+            result["kept"].append(counts)
+            result["windows"].append([])
+        results.append(result)
+    return {"segments": segments, "schedule": schedule, "results": results}
+
+
 RUNS = {
     "workload": (workload, check_workload),
     "latency": (latency, check_latency),
@@ -1082,6 +1266,10 @@ RUNS = {
     "clipped": (clipped, check_clipped),
     "boundary": (boundary, check_boundary),
     "random": (random_run, check_random),
+    "overload": (overload, check_overload),
+    "drain": (drain, check_drain),
+    "drain_headers": (drain_headers, check_drain_headers),
+    "drain_random": (drain_random, check_drain_random),
 }
 
 
@@ -1136,7 +1324,10 @@ def generate(name, folder):
     build, check = RUNS[name]
     run, info = build()
     stim = render(run)
-    expected = model.simulate(stim)
+    if info.get("scoreboard"):
+        expected = scoreboard_expectation(stim)
+    else:
+        expected = model.simulate(stim)
     check(expected, info)
     files = case_files(stim, expected, info)
     target = os.path.join(folder, name)
@@ -1148,7 +1339,7 @@ def generate(name, folder):
                                           "cmd.hex", "exp_lat.hex")]
     at_next = sum(1 for result in expected["results"] for e in result["echoes"]
                   if e["hazards"])
-    print("%-9s %6d edges, %d segments, %4d records, %3d headers, %4d window words, "
+    print("%-13s %6d edges, %d segments, %4d records, %3d headers, %4d window words, "
           "%4d commands, %2d latency entries, %2d trailing edges at e+1"
           % (name, stim.edges, len(expected["results"]), *counts, at_next), flush=True)
 

@@ -34,6 +34,14 @@ module echo_engine_tb;
   localparam int FLAG_LATENCY = 1;
   localparam int FLAG_DRAIN = 2;
   localparam int FLAG_DRAINED_AT_RESET = 3;
+  localparam int FLAG_SCOREBOARD = 4;
+
+  // Record buffer fill at which a record is dropped, and at which a header is dropped
+  localparam int RECORD_LIMIT = 192;
+  localparam int BUFFER_WORDS = 256;
+  localparam int OVERFLOW_SATURATED = 255;
+  // Shot numbers repeat after this many shots
+  localparam int SHOT_NUMBERS = 256;
 
   // Output word types
   localparam logic [1:0] TYPE_RECORD = 2'd0;
@@ -92,6 +100,8 @@ module echo_engine_tb;
   logic [64:0] lat_file [0:MAX_LATENCIES-1];
 
   string test_name;
+  string case_names [$];
+  int case_number;
   string case_dir;
   real period_ns;
   realtime half_period;
@@ -145,6 +155,22 @@ module echo_engine_tb;
   int shot_start_edge [0:MAX_SHOTS-1];
   int shot_count;
   int segment_first_shot;
+
+  // Scoreboard of a case checked by invariants. Shots are counted within their segment,
+  // and shot k of a segment has expected header k
+  int record_shot [0:MAX_RECORDS-1];
+  int segment_header_base [0:15];
+  int segment_header_count [0:15];
+  int words_before [0:MAX_EDGES-1];
+  int accepted_words;
+  int last_header_shot;
+  int pending_shot;
+  int pending_records [0:3];
+  bit header_received [0:MAX_HEADERS-1];
+  int header_overflow [0:MAX_HEADERS-1];
+  int header_accept_edge [0:MAX_HEADERS-1];
+  int shot_records_seen [0:MAX_HEADERS-1];
+  int drops [0:MAX_HEADERS-1];
 
   // Figures
   int record_accept_edge [0:4095];
@@ -208,10 +234,6 @@ module echo_engine_tb;
     string params_path;
     int stop_edge;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "(none)";
-      fail("no +test=NAME given");
-    end
     if (!$value$plusargs("period_ns=%f", period_ns))
       fail("no +period_ns=N given");
     if (period_ns <= 0.0)
@@ -268,8 +290,74 @@ module echo_engine_tb;
       expected_bist_fail = bist_expect_override[9:0];
     end
 
+    if (flags[FLAG_SCOREBOARD])
+      assign_record_shots();
+
     $display("test %s: %0d edges, %0d command words, %0d records, %0d headers, %0d window words expected, clock %0.3f ns",
              test_name, edges, command_lines, record_lines, header_lines, window_lines, period_ns);
+    if (flags[FLAG_SCOREBOARD])
+      $display("test %s: records and headers checked by invariants, since the records dropped depend on timing", test_name);
+  endtask
+
+  // Split +test=NAME[,NAME...] into the cases to run one after another
+  task automatic read_case_names;
+    string list;
+    int from;
+    if (!$value$plusargs("test=%s", list)) begin
+      test_name = "(none)";
+      fail("no +test=NAME given");
+    end
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i == from) begin
+          test_name = list;
+          fail("an empty case name in +test");
+        end
+        case_names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endtask
+
+  // Give each expected record the shot of its segment, from the record counts of the expected headers
+  task automatic assign_record_shots;
+    int index [0:3];
+    int count;
+    for (int s = 0; s < 16; s++) begin
+      segment_header_base[s] = header_lines;
+      segment_header_count[s] = 0;
+    end
+    for (int i = header_lines - 1; i >= 0; i--) begin
+      segment_header_base[hdr_file[i][67:64]] = i;
+      segment_header_count[hdr_file[i][67:64]]++;
+    end
+    for (int s = 0; s < 16; s++) begin
+      for (int c = 0; c < 4; c++)
+        index[c] = 0;
+      for (int k = 0; k < segment_header_count[s]; k++) begin
+        if (hdr_file[segment_header_base[s] + k][67:64] != s)
+          fail($sformatf("exp_hdr.hex: the headers of segment %0d are not together", s));
+        for (int c = 0; c < 4; c++) begin
+          count = hdr_file[segment_header_base[s] + k][3*c+68 +: 3];
+          while (count > 0) begin
+            while (index[c] < record_lines && !(rec_file[index[c]][67:64] == s && rec_file[index[c]][61:60] == c))
+              index[c]++;
+            if (index[c] >= record_lines)
+              fail($sformatf("exp_rec.hex holds fewer records of segment %0d channel %0d than exp_hdr.hex counts", s, c));
+            record_shot[index[c]] = k;
+            index[c]++;
+            count--;
+          end
+        end
+      end
+      for (int c = 0; c < 4; c++) begin
+        while (index[c] < record_lines && !(rec_file[index[c]][67:64] == s && rec_file[index[c]][61:60] == c))
+          index[c]++;
+        if (index[c] < record_lines)
+          fail($sformatf("exp_rec.hex holds more records of segment %0d channel %0d than exp_hdr.hex counts", s, c));
+      end
+    end
   endtask
 
   // Segment bookkeeping
@@ -286,11 +374,17 @@ module echo_engine_tb;
     group_remaining = 0;
     segment_first_shot = shot_count;
     hold_pending = 1'b0;
+    last_header_shot = -1;
+    pending_shot = -1;
+    for (int c = 0; c < 4; c++)
+      pending_records[c] = 0;
     for (int i = 0; i < 4096; i++)
       record_accept_edge[i] = -1;
   endtask
 
   task automatic next_segment(input string cause);
+    if (flags[FLAG_SCOREBOARD])
+      scoreboard_segment_end();
     segment++;
     $display("edge %0d: %s, output segment %0d begins", current_edge, cause, segment);
     start_segment();
@@ -418,6 +512,244 @@ module echo_engine_tb;
       shot_done();
   endtask
 
+  // Edges of shot k of the current segment, as adc_shot gave them
+  function automatic int shot_start(input int k);
+    return shot_start_edge[segment_first_shot + k];
+  endfunction
+
+  function automatic int shot_end(input int k);
+    int last;
+    last = shot_start(k) + LAST_SHOT_WORD;
+    if (segment_first_shot + k + 1 < shot_count && shot_start(k + 1) <= last)
+      last = shot_start(k + 1) - 1;
+    return last;
+  endfunction
+
+  // Words accepted after an edge and before the word now on the stream
+  function automatic int words_after(input int edge_index);
+    return accepted_words - words_before[edge_index + 1];
+  endfunction
+
+  function automatic int shot_number(input int k);
+    return hdr_file[segment_header_base[segment] + k][61:54];
+  endfunction
+
+  // A record may be missing but never out of order. Between two headers every record is of
+  // the later header's shot, since a header is dropped only after every record of its shot
+  task automatic scoreboard_record(input logic [63:0] word);
+    int channel;
+    int index;
+    int found;
+    int shot;
+    channel = word[61:60];
+    if (echo_last !== 1'b0)
+      fail($sformatf("echo_last high with %s", describe(word)));
+
+    // Find the word among the channel's records still due, passing over dropped ones
+    found = -1;
+    index = record_pointer[channel];
+    while (index < record_lines && found < 0) begin
+      if (rec_file[index][67:64] == segment && rec_file[index][61:60] == channel) begin
+        if (record_shot[index] >= last_header_shot + SHOT_NUMBERS)
+          break;
+        if (rec_file[index][63:0] === word)
+          found = index;
+      end
+      index++;
+    end
+    if (found < 0) begin
+      index = record_pointer[channel];
+      while (index < record_lines && !(rec_file[index][67:64] == segment && rec_file[index][61:60] == channel))
+        index++;
+      if (index < record_lines)
+        fail($sformatf("unexpected %s, received %016h, not among the records of channel %0d still due, the next of which is %016h (%s)",
+                       describe(word), word, channel, rec_file[index][63:0], describe(rec_file[index][63:0])));
+      fail($sformatf("unexpected %s, received %016h, after every record of channel %0d", describe(word), word, channel));
+    end
+
+    shot = record_shot[found];
+    if (shot <= last_header_shot)
+      fail($sformatf("%s left after the header of its shot", describe(word)));
+    if (pending_shot >= 0 && shot > pending_shot)
+      fail($sformatf("%s left before the header of shot %0d, after records of that shot", describe(word),
+                     shot_number(pending_shot)));
+    if (pending_shot >= 0 && shot < pending_shot)
+      fail($sformatf("%s left after a record of shot %0d, with no header between them", describe(word),
+                     shot_number(pending_shot)));
+    pending_shot = shot;
+    pending_records[channel]++;
+    record_pointer[channel] = found + 1;
+    records_received[channel]++;
+    total_records++;
+  endtask
+
+  // Header fields that the stimulus decides are exact; the records field lies between the
+  // shot's records received and its echoes, and the overflow field covers the drops that
+  // the records field shows
+  task automatic scoreboard_header(input logic [63:0] word);
+    int base;
+    int shot;
+    int field;
+    int seen;
+    int echoes;
+    int queue_drops;
+    int overflow;
+    int words;
+    logic [63:0] expected;
+    base = segment_header_base[segment];
+    if (group_remaining != 0)
+      fail($sformatf("%s arrived with %0d window words of the previous shot outstanding, received %016h",
+                     describe(word), group_remaining, word));
+
+    // Find the shot by its number among the headers still due
+    shot = -1;
+    for (int k = last_header_shot + 1; k < segment_header_count[segment] && k < last_header_shot + SHOT_NUMBERS; k++)
+      if (shot < 0 && hdr_file[base + k][61:54] == word[61:54])
+        shot = k;
+    if (shot < 0)
+      fail($sformatf("unexpected %s, received %016h, after the header of shot %0d", describe(word), word,
+                     last_header_shot < 0 ? -1 : shot_number(last_header_shot)));
+    if (segment_first_shot + shot >= shot_count)
+      fail($sformatf("%s before its shot started", describe(word)));
+    if (pending_shot >= 0 && pending_shot > shot)
+      fail($sformatf("%s left after records of the later shot %0d", describe(word), shot_number(pending_shot)));
+    if (pending_shot >= 0 && pending_shot < shot)
+      fail($sformatf("%s follows records of shot %0d, whose header is missing", describe(word),
+                     shot_number(pending_shot)));
+
+    // A header is dropped only while the record buffer is full, and the words waiting then leave before the next one
+    for (int k = last_header_shot + 1; k < shot; k++) begin
+      if (words_after(shot_end(k)) < BUFFER_WORDS)
+        fail($sformatf("the header of shot %0d is missing before %s, but only %0d words left after its shot ended at edge %0d, fewer than the %0d that wait in a full record buffer",
+                       shot_number(k), describe(word), words_after(shot_end(k)), shot_end(k), BUFFER_WORDS));
+      header_received[k] = 1'b0;
+      shot_records_seen[k] = 0;
+      $display("edge %0d: shot %0d header dropped, %0d words left after the shot ended", current_edge, shot_number(k),
+               words_after(shot_end(k)));
+    end
+
+    expected = hdr_file[base + shot][63:0];
+    if ({word[63:54], word[37:34], word[25:0]} !== {expected[63:54], expected[37:34], expected[25:0]})
+      fail(mismatch($sformatf("header of segment shot %0d, records, dropped and overflow fields aside", shot), expected, word));
+
+    // Records field against the records received and the echoes of the shot
+    queue_drops = 0;
+    shot_records_seen[shot] = 0;
+    for (int c = 0; c < 4; c++) begin
+      field = word[3*c+42 +: 3];
+      seen = pending_shot == shot ? pending_records[c] : 0;
+      echoes = hdr_file[base + shot][3*c+68 +: 3];
+      if (field < seen || field > echoes)
+        fail($sformatf("%s gives %0d records of channel %0d, with %0d of its records received and %0d echoes detected, received %016h",
+                       describe(word), field, c, seen, echoes, word));
+
+      // A record counted but not received was dropped at the full record buffer after the shot started
+      if (field > seen && words_after(shot_start(shot)) < RECORD_LIMIT)
+        fail($sformatf("%s counts %0d records of channel %0d that did not arrive, but only %0d words left since the shot started at edge %0d, fewer than the %0d that wait when the record buffer drops a record",
+                       describe(word), field - seen, c, words_after(shot_start(shot)), shot_start(shot), RECORD_LIMIT));
+      queue_drops += echoes - field;
+      shot_records_seen[shot] += seen;
+    end
+
+    // Records that a partition's queue dropped count in the header of their shot
+    overflow = word[33:26];
+    if (overflow < queue_drops && overflow != OVERFLOW_SATURATED)
+      fail($sformatf("%s has overflow %0d, but its records field leaves out %0d records of the shot, received %016h",
+                     describe(word), overflow, queue_drops, word));
+
+    header_received[shot] = 1'b1;
+    header_overflow[shot] = overflow;
+    header_accept_edge[shot] = current_edge;
+    last_header_shot = shot;
+    pending_shot = -1;
+    for (int c = 0; c < 4; c++)
+      pending_records[c] = 0;
+
+    words = word[17:10];
+    group_size = 0;
+    group_remaining = 0;
+    if (echo_last !== (words == 0))
+      fail($sformatf("echo_last is %b with %s", echo_last, describe(word)));
+    headers_in_segment++;
+    total_headers++;
+    $display("edge %0d: shot %0d header, records %0d %0d %0d %0d, overflow %0d, %0d records and %0d headers checked",
+             current_edge, word[61:54], word[44:42], word[47:45], word[50:48], word[53:51], overflow, total_records,
+             total_headers);
+  endtask
+
+  // Every header due at the end of the segment, and every dropped record counted where the overflow fields allow
+  task automatic scoreboard_segment_end;
+    int count;
+    int base;
+    int echoes;
+    int received;
+    int dropped;
+    int counted;
+    int headers;
+    bit saturated;
+    int later_counted;
+    int later_dropped;
+    bit later_saturated;
+    count = segment_header_count[segment];
+    base = segment_header_base[segment];
+    if (pending_shot >= 0)
+      fail($sformatf("records of shot %0d were never followed by its header", shot_number(pending_shot)));
+    if (last_header_shot != count - 1)
+      fail($sformatf("expected %016h (%s) never received", hdr_file[base + count - 1][63:0],
+                     describe(hdr_file[base + count - 1][63:0])));
+
+    // Drops of the shots up to a header count in that header or in earlier ones
+    echoes = 0;
+    received = 0;
+    dropped = 0;
+    counted = 0;
+    headers = 0;
+    saturated = 1'b0;
+    for (int k = 0; k < count; k++) begin
+      drops[k] = -shot_records_seen[k];
+      for (int c = 0; c < 4; c++)
+        drops[k] += hdr_file[base + k][3*c+68 +: 3];
+      echoes += drops[k] + shot_records_seen[k];
+      received += shot_records_seen[k];
+      dropped += drops[k];
+      if (header_received[k]) begin
+        headers++;
+        counted += header_overflow[k];
+        saturated |= header_overflow[k] == OVERFLOW_SATURATED;
+        if (!saturated && counted < dropped)
+          fail($sformatf("the headers up to shot %0d count %0d dropped records, but %0d records of those shots did not arrive",
+                         shot_number(k), counted, dropped));
+      end
+    end
+    $display("segment %0d: %0d of %0d headers and %0d of %0d records received, %0d records dropped, %0d counted in overflow fields",
+             segment, headers, count, received, echoes, dropped, counted);
+    if (saturated)
+      $display("segment %0d: an overflow field saturated at %0d, so the count is a lower bound", segment, OVERFLOW_SATURATED);
+    if (!saturated && counted != dropped)
+      fail($sformatf("the overflow fields count %0d dropped records, but %0d records did not arrive", counted, dropped));
+    if (saturated && counted > dropped)
+      fail($sformatf("the overflow fields count %0d dropped records, more than the %0d that did not arrive", counted, dropped));
+
+    // Records of shots that start after a header has left count in later headers
+    later_counted = 0;
+    later_saturated = 1'b0;
+    for (int i = count - 1; i >= 0; i--) begin
+      if (!header_received[i])
+        continue;
+      if (!later_saturated) begin
+        later_dropped = 0;
+        for (int k = i + 1; k < count; k++)
+          if (shot_start(k) > header_accept_edge[i])
+            later_dropped += drops[k];
+        if (later_counted < later_dropped)
+          fail($sformatf("the headers after shot %0d count %0d dropped records, but %0d records of shots that started after it left did not arrive",
+                         shot_number(i), later_counted, later_dropped));
+      end
+      later_counted += header_overflow[i];
+      later_saturated |= header_overflow[i] == OVERFLOW_SATURATED;
+    end
+  endtask
+
   // Measure the drain of the shot whose last word just left
   task automatic shot_done;
     int shot;
@@ -439,11 +771,20 @@ module echo_engine_tb;
 
   task automatic check_word(input logic [63:0] word);
     case (word[63:62])
-      TYPE_RECORD: check_record(word);
-      TYPE_HEADER: check_header(word);
+      TYPE_RECORD:
+        if (flags[FLAG_SCOREBOARD])
+          scoreboard_record(word);
+        else
+          check_record(word);
+      TYPE_HEADER:
+        if (flags[FLAG_SCOREBOARD])
+          scoreboard_header(word);
+        else
+          check_header(word);
       TYPE_WINDOW: check_window(word);
       default: fail($sformatf("word of type 3 received, %016h", word));
     endcase
+    accepted_words++;
   endtask
 
   // Drive the inputs for one edge
@@ -474,6 +815,7 @@ module echo_engine_tb;
     bit bist_started;
     current_edge = edge_index;
     bist_started = 1'b0;
+    words_before[edge_index] = accepted_words;
 
     // Judge outputs from the second edge in reset: a design that starts with its reset nets already low
     // in simulation only clears its flops at the first edge
@@ -700,7 +1042,10 @@ module echo_engine_tb;
     if (flags[FLAG_BIST] && bist_runs == 0)
       fail("the case expects a BIST run and none finished");
 
-    segment_received();
+    if (flags[FLAG_SCOREBOARD])
+      scoreboard_segment_end();
+    else
+      segment_received();
 
     // No expected words beyond the last segment
     last_segment = 0;
@@ -751,24 +1096,10 @@ module echo_engine_tb;
 
     $display("test %s: %0d edges, %0d segments, %0d records, %0d headers, %0d window words, %0d command words checked",
              test_name, edges, segment + 1, total_records, total_headers, total_windows, command_index);
-    $display("BENCH PASS");
-    $finish;
   endtask
 
-  // Stimulus and checks, one pass per edge
-  initial begin
-    clk = 1'b0;
-    rst_n = 1'b1;
-    adc_data = 80'd0;
-    adc_shot = 1'b0;
-    cmd_data = 32'd0;
-    cmd_valid = 1'b0;
-    echo_ready = 1'b0;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = 28'd0;
-    bist_start = 1'b0;
-    setup_done = 1'b0;
+  // Bench state at the start of each case
+  task automatic reset_run_state;
     current_edge = 0;
     segment = 0;
     ever_released = 1'b0;
@@ -782,6 +1113,7 @@ module echo_engine_tb;
     total_records = 0;
     total_headers = 0;
     total_windows = 0;
+    accepted_words = 0;
     shot_count = 0;
     drain_max = 0;
     drain_shots = 0;
@@ -792,51 +1124,89 @@ module echo_engine_tb;
     bist_result_valid = 1'b0;
     bist_result = 10'd0;
     bist_runs = 0;
+    flags = 32'd0;
     start_segment();
+  endtask
 
-    load_case();
-    test_mode = ctl_file[0][4];
-    setup_done = 1'b1;
-
-    // Pulse the reset once ahead of the case. The simulator applies an asynchronous reset
-    // only at its falling edge, so a reset derived from registers that starts low would
-    // leave the registers behind clock gates uncleared; the case's own reset then falls
-    // on every derived reset too.
-    #1;
-    rst_n = 1'b0;
-    repeat (POWER_ON_EDGES) begin
-      #(half_period);
-      clk = 1'b1;
-      #(half_period);
-      clk = 1'b0;
-    end
+  // Stimulus and checks, one pass per edge, for each case in turn
+  initial begin
+    clk = 1'b0;
     rst_n = 1'b1;
-    repeat (POWER_ON_EDGES) begin
-      #(half_period);
-      clk = 1'b1;
-      #(half_period);
-      clk = 1'b0;
-    end
+    adc_data = 80'd0;
+    adc_shot = 1'b0;
+    cmd_data = 32'd0;
+    cmd_valid = 1'b0;
+    echo_ready = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 28'd0;
+    bist_start = 1'b0;
+    setup_done = 1'b0;
+    case_number = 0;
+    reset_run_state();
+    read_case_names();
 
-    for (int edge_index = 0; edge_index < run_edges; edge_index++) begin
-      apply_inputs(edge_index);
-      if (ctl_file[edge_index][3])
-        pulse_reset(edge_index);
-      else
+    foreach (case_names[number]) begin
+      // Start every case from its own held reset, which every case begins with
+      reset_run_state();
+      test_name = case_names[number];
+      load_case();
+      test_mode = ctl_file[0][4];
+      case_number = number;
+      setup_done = 1'b1;
+
+      // Pulse the reset once ahead of the first case. The simulator applies an asynchronous reset
+      // only at its falling edge, so a reset derived from registers that starts low would
+      // leave the registers behind clock gates uncleared; the case's own reset then falls
+      // on every derived reset too.
+      if (number == 0) begin
+        #1;
+        rst_n = 1'b0;
+        repeat (POWER_ON_EDGES) begin
+          #(half_period);
+          clk = 1'b1;
+          #(half_period);
+          clk = 1'b0;
+        end
+        rst_n = 1'b1;
+        repeat (POWER_ON_EDGES) begin
+          #(half_period);
+          clk = 1'b1;
+          #(half_period);
+          clk = 1'b0;
+        end
+      end
+
+      for (int edge_index = 0; edge_index < run_edges; edge_index++) begin
+        apply_inputs(edge_index);
+        if (ctl_file[edge_index][3])
+          pulse_reset(edge_index);
+        else
+          #(half_period);
+        check_edge(edge_index);
+        clk = 1'b1;
         #(half_period);
-      check_edge(edge_index);
-      clk = 1'b1;
-      #(half_period);
-      clk = 1'b0;
+        clk = 1'b0;
+      end
+      finish_run();
     end
-    finish_run();
+    if (case_names.size() > 1)
+      $display("%0d cases passed one after another", case_names.size());
+    $display("BENCH PASS");
+    $finish;
   end
 
-  // Stop a run that overstays its case
+  // Stop a case that overstays its edges. A case that ends early leaves the wait running,
+  // so the next case gets at most its own time and the rest of the one before
   initial begin
+    int watched;
     wait (setup_done);
-    #((run_edges + 2000) * period_ns);
-    fail("watchdog expired");
+    forever begin
+      watched = case_number;
+      #((run_edges + 2000) * period_ns);
+      if (case_number == watched)
+        fail("watchdog expired");
+    end
   end
 
 endmodule

@@ -46,6 +46,7 @@ step unit_dsp bash tests/unit/dsp/run.sh
 step unit_channel bash tests/unit/channel/run.sh
 step unit_top bash tests/unit/top/run.sh
 step bist_fault bash tests/bist_fault/run.sh
+step netlist_checks bash tests/netlist_checks/run.sh
 
 # Design, bench and mutants at both levels, and coverage since the RTL freeze
 step signoff_channel signoff_step build/ci/channel signoff/echo_channel.toml --only lock,design,bench,mutants,coverage
@@ -53,6 +54,9 @@ step signoff_engine signoff_step build/ci/engine signoff/echo_engine.toml --only
 
 # Partition flow through global placement, with its own checks
 step flow_channel make ci-flow NUM_THREADS="$threads"
+
+# SRAM pin paths on the synthesized netlists of both levels, which ci-flow writes
+step sram_paths_synth bash tests/own_checks.sh --stage synth sram_paths
 
 # Constraints and taps before routing
 step early_channel signoff_step build/ci/channel_early signoff/echo_channel.toml --early build/flow/echo_channel/place_gp.odb

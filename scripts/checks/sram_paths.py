@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 import time
 
@@ -12,6 +13,8 @@ from netlist import CheckError, load_design, main_guard, need_file, progress  # 
 # Ten SRAMs in the engine, two in each partition
 EXPECTED_SRAMS = {"echo_channel": 2, "echo_engine": 10}
 PASS_THROUGH = ("buffer",)
+# Enables, whose registers must take the reset synchronously so that no enable moves between edges
+ENABLE_PIN = re.compile(r"_(MEN|WEN|REN|BIST_EN|BIST_MEN|BIST_WEN|BIST_REN)$")
 
 
 def pin_role(port):
@@ -27,14 +30,14 @@ def pin_role(port):
 
 
 def trace_back(design, index, net):
-    """Follow buffers back from a net to the cell that sets its value"""
+    """Follow buffers back from a net to the cell that sets its value, and that cell's pin"""
     through = []
     while True:
         if net.startswith("'"):
-            return "constant " + net[1:], through
+            return "constant " + net[1:], through, None
         drivers = design.drivers(net)
         if len(drivers) != 1:
-            return ("undriven" if not drivers else f"{len(drivers)} drivers"), through
+            return ("undriven" if not drivers else f"{len(drivers)} drivers"), through, None
         driver = drivers[0]
         kind = design.kind(driver)
         if kind in PASS_THROUGH:
@@ -42,15 +45,52 @@ def trace_back(design, index, net):
             cell = design.cells[driver.cell]
             net = index.get((driver.instance, cell.inputs[0]))
             if net is None:
-                return f"buffer {driver.instance} with an open input", through
+                return f"buffer {driver.instance} with an open input", through, None
             continue
         if kind == "tie0":
-            return "constant 0", through
+            return "constant 0", through, driver
         if kind == "tie1":
-            return "constant 1", through
+            return "constant 1", through, driver
         if kind == "flop" and driver.pin in ("Q", "Q_N"):
-            return "register", through
-        return f"{kind} {driver.cell} ({driver.instance or driver.pin})", through
+            return "register", through, driver
+        if kind == "port":
+            return f"port {driver.pin}", through, driver
+        return f"{kind} {driver.cell} ({driver.instance or driver.pin})", through, driver
+
+
+def asynchronous_pins(cell):
+    """Each asynchronous clear or preset pin of a flop, with the value that holds it inactive"""
+    pins = []
+    for group in ("clear", "preset"):
+        function = cell.ff.get(group)
+        if function is None:
+            continue
+        text = function.replace(" ", "")
+        low = re.fullmatch(r"(\w+)'|!(\w+)", text)
+        if low:
+            pins.append((low.group(1) or low.group(2), "1"))
+        elif re.fullmatch(r"\w+", text):
+            pins.append((text, "0"))
+        else:
+            raise CheckError(f"cannot read the {group} function {function} of {cell.name}")
+    return pins
+
+
+def asynchronous_faults(design, index, bit, flop):
+    """Faults of a register that drives an enable: a clear or preset not tied inactive"""
+    faults = []
+    for pin, inactive in asynchronous_pins(design.cells[flop.cell]):
+        net = index.get((flop.instance, pin))
+        if net is None:
+            faults.append(f"{bit} comes from {flop.instance} ({flop.cell}), whose asynchronous {pin} is open")
+            continue
+        source, _, driver = trace_back(design, index, net)
+        if source == "register":
+            source = f"register {driver.instance}"
+        if source != f"constant {inactive}":
+            faults.append(f"{bit} comes from {flop.instance} ({flop.cell}), whose asynchronous {pin} is driven by "
+                          f"{source} instead of a tie to {inactive}")
+    return faults
 
 
 def trace_forward(design, index, net, sinks, depth=0):
@@ -69,7 +109,8 @@ def trace_forward(design, index, net, sinks, depth=0):
 
 def check_sram(design, index, instance, cell_name, report):
     model = design.macros[cell_name]
-    counts = {"register": 0, "constant": 0, "bist register": 0, "bist constant": 0, "read": 0, "clock": 0}
+    counts = {"register": 0, "constant": 0, "bist register": 0, "bist constant": 0, "read": 0, "clock": 0,
+              "enable": 0}
     failures = []
     for port in model.ports:
         role = pin_role(port)
@@ -95,7 +136,7 @@ def check_sram(design, index, instance, cell_name, report):
                                           for sink in sinks[:4]) or "nothing"
                     failures.append(f"{bit} feeds {len(sinks)} loads ({len(flops)} flop data pins): {described}")
                 continue
-            source, through = trace_back(design, index, net)
+            source, through, driver = trace_back(design, index, net)
             if role == "delay":
                 if source != "constant 1":
                     failures.append(f"{bit} is {source}, it must be tied to 1")
@@ -103,6 +144,10 @@ def check_sram(design, index, instance, cell_name, report):
             prefix = "bist " if role == "bist" else ""
             if source == "register":
                 counts[prefix + "register"] += 1
+                if ENABLE_PIN.search(port):
+                    faults = asynchronous_faults(design, index, bit, driver)
+                    failures += faults
+                    counts["enable"] += not faults
             elif source.startswith("constant"):
                 counts[prefix + "constant"] += 1
             else:
@@ -111,10 +156,12 @@ def check_sram(design, index, instance, cell_name, report):
     verdict = "PASS" if not failures else "FAIL"
     report.write(f"{verdict} {instance} ({cell_name}): {counts['register']} functional inputs from registers, "
                  f"{counts['constant']} tied, {counts['read']} read bits each into one flop, "
-                 f"{counts['bist register']} BIST inputs from registers, {counts['bist constant']} tied\n")
+                 f"{counts['bist register']} BIST inputs from registers, {counts['bist constant']} tied, "
+                 f"{counts['enable']} enables from registers without an asynchronous reset\n")
     progress(f"{verdict} {instance} ({cell_name}): {counts['register']} functional inputs from registers, "
              f"{counts['constant']} tied; {counts['read']} read bits each into one flop; "
-             f"{counts['bist register']} BIST inputs from registers, {counts['bist constant']} tied")
+             f"{counts['bist register']} BIST inputs from registers, {counts['bist constant']} tied; "
+             f"{counts['enable']} enables from registers without an asynchronous reset")
     for failure in failures[:20]:
         progress(f"  {failure}")
         report.write(f"  {failure}\n")
@@ -128,6 +175,7 @@ def main():
     parser.add_argument("netlist", help="the level's netlist (synthesized, placed or final)")
     parser.add_argument("partitions", nargs="*", help="netlists of the hardened partitions that the level instantiates")
     parser.add_argument("--top", help="top module, by default the first module of the netlist")
+    parser.add_argument("--srams", type=int, help="SRAMs that the top holds, by default the design's count")
     parser.add_argument("--report", help="report file, by default under build/checks/sram_paths")
     args = parser.parse_args()
 
@@ -151,7 +199,7 @@ def main():
     progress(f"Linked {top}: {len(design.instances)} instances, {len(design.nets)} nets in {time.time() - start:.1f} s")
 
     srams = sorted((path, cell) for path, cell in design.instances.items() if cell.startswith("RM_IHPSG13_"))
-    expected = EXPECTED_SRAMS.get(top)
+    expected = args.srams if args.srams is not None else EXPECTED_SRAMS.get(top)
     report_path = args.report or os.path.join("build", "checks", "sram_paths", f"{top}.txt")
     os.makedirs(os.path.dirname(report_path), exist_ok=True)
     failures = 0
@@ -165,7 +213,7 @@ def main():
             report.write(f"FAIL {len(srams)} SRAMs, expected {expected}\n")
             failures += 1
         else:
-            progress(f"PASS {top} holds its {expected} SRAMs")
+            progress(f"PASS {top} holds its {expected} SRAM{'s' if expected != 1 else ''}")
         for path, cell in srams:
             failures += check_sram(design, index, path, cell, report)
     progress(f"Wrote {report_path}")

@@ -214,7 +214,7 @@ The own checks cover only what `signoff` does not measure:
 
 | Check | What it does |
 |---|---|
-| `sram_paths` | Traces each SRAM's enables and data to their registers in the final netlists |
+| `sram_paths` | Traces each SRAM's enables and data to their registers in the final netlists, and fails on an enable register with an asynchronous reset or set |
 | `cell_count` | Counts each level's placed cells against the locked ceilings |
 | `spare_reach` | Holds every placed cell of a level within the settings' `spare_reach` of a complete spare cluster |
 | `diode_reach` | Holds every antenna diode within the level's `antenna_diode_reach` (25 um) of the pin that it guards, and within that reach beyond the pin-side halo for an SRAM pin |
@@ -242,3 +242,23 @@ diode on no net) by
 which writes the databases from the final ones in `build/flow/` with
 `tests/cases/layout_checks/make_database.tcl` and must end with every case
 as expected.
+
+The check `sram_paths` is tried in the same way on the small netlist
+`tests/cases/netlist_checks/sram_enables.v`, in which one BIST enable
+register is cleared by the reset pin and another is set by a register, by
+
+    tests/netlist_checks/run.sh
+
+The landing checks run it, and also run `sram_paths` on both levels'
+synthesized netlists after `make ci-flow`.
+
+The bench cases `overload`, `drain`, `drain_headers` and `drain_random`
+fill the partitions' record queues and the record buffer, so which records
+are dropped depends on timing that the interface leaves open. Their
+expected files hold every record and the header fields that the stimulus
+decides, and the bench checks the rest by invariants: the order of records
+and headers, each records field between the records received and the
+echoes detected, headers dropped only behind a full record buffer, and
+every missing record counted in an overflow field. Sign-off allows twelve
+bench runs, so they run after `stall` in one run
+(`+test=stall,overload,drain,drain_headers,drain_random`).
