@@ -7,7 +7,8 @@ with a failing case, and the plan was fixed. Cases R1 to R11 came from the
 first review, and cases S1 to S5 from a second reading of the plan, each
 settled in the specification and the reference model before the RTL was
 written. Cases F1 to F4 came later from layout runs, and each changed
-the floorplan or the flow.
+the floorplan or the flow. Cases D1 and D2 are faults found in the RTL
+after release 1.1, and each changed the RTL.
 
 The last column names what covers each case, as the repository names it:
 bench cases by their ``+test`` name (``tests/cases``), unit tests by their
@@ -76,11 +77,12 @@ column says so.
      - Serious
      - Registers that drive SRAM enables take the reset synchronously. The
        table keeps its contents through a reset.
-     - Not covered. Bench cases ``reset`` and ``short_reset`` reset the
-       engine during a table load, but neither reads the half that was
-       being written afterwards, and a simulation without delays cannot
-       show the setup violation. No check holds the enable registers to a
-       synchronous reset
+     - Own check ``sram_paths``, which fails on any register with an
+       asynchronous reset or set that drives an SRAM enable pin (see D2).
+       Bench cases ``reset`` and ``short_reset`` reset the engine during a
+       table load, but neither reads the half that was being written
+       afterwards, and a simulation without delays cannot show the setup
+       violation
    * - R6
      - In BIST, capture still writes windows through port A during the
        port-B phase, so a good macro fails, and the framer sends March data
@@ -225,16 +227,48 @@ column says so.
        against 200 in the stricter reading of the top's GDS, while the
        router's check passes them.
      - Serious
-     - The closure stage on the routed top puts a diode beside each gate
+     - The route, ECO and mend stages put a diode beside each gate
        that a partition output drives where the router's reading, up to
        the first metal step that it credits with the partition pin's
        diffusion, is within the antenna margin of the limit and no diode
        sits within 25 um, and beside any other gate read within the
        margin where no diffusion guards it (this also covers the two
-       ``nor2b_1`` gates, on a net read at 199.9). The top was routed and
-       signed off again.
+       ``nor2b_1`` gates, on a net read at 199.9). Release 1.1 did this in
+       a closure stage on the routed top.
      - Own check ``strict_antenna``, which failed on the top's GDS of
        18ea01c (38 markers on six gate shapes of four cells) and passes
        on the layout of 8a7a78c (0 markers at both levels). Run records
        "Closure under the locked outline" and "Closure ECO on the routed
        top"
+   * - D1
+     - Shots of 16 words, four echoes in every channel and shot, and
+       ``echo_ready`` high. The merger moves one word a cycle, so records
+       back up into the partitions. A partition whose summary still waits
+       for ``rec_ready`` at the next shot end discarded the new summary,
+       and from then on each header paired that channel's next shot with
+       the other channels' shot, with a record of shot n+1 before header
+       n. A drain after a long stall held the merger for hundreds of
+       cycles, because the record buffer's single SRAM port served a read
+       in every cycle and its skid never spilled, and summaries, headers
+       and drop counts were lost the same way.
+     - Serious
+     - Each partition queues up to four summaries behind the records of
+       their shots. The merger drops a record or header that the record
+       buffer will not take without waiting for room in it, and the
+       buffer's port alternates between reads and spills from a full
+       skid.
+     - Bench cases ``overload``, ``drain``, ``drain_headers`` and
+       ``drain_random``, checked by invariants on order, header counts
+       and drop accounting (all four failed on the RTL before the fix)
+   * - D2
+     - ``rst_n`` falls between two edges during a BIST run. The BIST
+       collar's command registers had an asynchronous reset, so the
+       SRAMs' BIST enables in every partition changed between clock
+       edges.
+     - Minor
+     - The collar's command registers take the reset synchronously, and
+       the collar clock runs while ``rst_n`` is low so that the reset
+       acts.
+     - Own check ``sram_paths`` on the synthesized and final netlists (12
+       faults on the partition's synthesized netlist before the fix, none
+       after)

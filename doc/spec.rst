@@ -567,8 +567,10 @@ netlist.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0fff18b, whose last change took the reset out
+The RTL was frozen at commit 0fff18b, whose last change took the reset out
 of the partition's clock-gate enables after the sign-off crossing check.
 Later RTL changes need a reason from a report, a review finding or a
-failing test, and are recorded in the run records. Coverage runs in the
-landing checks from the freeze on.
+failing test, and are recorded in the run records. Three have been made:
+the walk corrector's three-entry table-write queue (commit 103a009), and
+the fixes of design review cases D1 (commit 4dd5cda) and D2 (commit
+27e3624). Coverage runs in the landing checks from the freeze on.
