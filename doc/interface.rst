@@ -448,7 +448,8 @@ Bits     Field           Description
 A summary follows the last record of each shot. The partition holds up to
 four summaries, each behind the records of its shot, while ``rec_ready`` is
 low. The top's merger takes a summary as soon as it arrives, except while it
-holds the channel for a header, so the four are never all in use. The
+holds the channel for a header. In the bench case ``overload`` (16-word
+shots with four echoes in every channel) at most two are in use. The
 summary word:
 
 
