@@ -29,7 +29,7 @@ handoff_files = $(2)/handoff/$(1).gds $(2)/handoff/$(1).lef $(foreach corner,$(C
 	$(foreach mode,$(MODES),$(2)/handoff/$(1)_$(mode).sdc) $(2)/handoff/$(1)_scan.stil
 
 # Show a stage's main lines while its whole log goes to a file
-SHOW := awk '/^(\[ERROR|\[WARNING (STA|PPL|PDN|DPL|RSZ-0062)|Error|Reading [0-9]|Synthesized|Placeable|Die |Placed |Halo|Moved|check_setup|Pins |Starting|Scan chain|Setup at|Cells |worst slack|tns |Wrote|Routed|ECO|Router violations|Congested|Shared tie|Mend|Rebuffer|Spare cells|Partition pins|Antenna margin: [0-9]|Route: |Clock net splits|Clock pins delayed|Partition clock|Register clocks|\[INFO (CTS-0036|GRT-0096|DRT-0199|ANT-0002)\])/ { print; fflush() }'
+SHOW := awk '/^(\[ERROR|\[WARNING (STA|PPL|PDN|DPL|RSZ-0062)|Error|Reading [0-9]|Synthesized|Placeable|Die |Placed |Halo|Moved|check_setup|Pins |Starting|Scan chain|Setup at|Cells |worst slack|tns |Wrote|Routed|ECO|Router violations|Congested|Shared tie|Mend|Rebuffer|Supplies connected|Spare cells|Partition pins|Antenna margin: [0-9]|Route: |Clock net splits|Clock pins delayed|Partition clock|Register clocks|\[INFO (CTS-0036|GRT-0096|DRT-0199|ANT-0002)\])/ { print; fflush() }'
 
 .PHONY: all synth-channel place-channel route-channel views-channel synth-top place-top route-top \
 	handoff handoff-channel handoff-top ci-flow check-floorplan check-floorplan-channel check-floorplan-top \

@@ -9,7 +9,21 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Fill the rows with plain fill cells; decap cells break the Metal1 spacing rule
 filler_placement $fill_cells
+
+# Connect the supplies of every cell. global_connect leaves out cells marked
+# dont-touch, which the spare gates and their ties are, so clear the mark around it.
+set untouchable {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend untouchable $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
+puts "Supplies connected, [llength $untouchable] dont-touch cells included"
 check_placement -verbose
 foreach net {VDD VSS} {
   check_power_grid -net $net
