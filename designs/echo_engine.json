@@ -59,7 +59,7 @@
       "+test=config",
       "+test=table",
       "+test=windows",
-      "+test=stall,overload,drain,drain_headers,drain_random",
+      "+test=stall,overload,drain,drain_headers,drain_random,overload_drain",
       "+test=reset",
       "+test=short_reset",
       "+test=clipped",

@@ -1127,6 +1127,27 @@ def check_overload(expected, info):
     assert all(kept == [4] * 4 for kept in result["kept"]), result["kept"]
 
 
+def overload_drain():
+    """The overload stimulus with a stall of 40 shots, then 60 shots that drain the record buffer."""
+    stalled = 40
+    count = stalled + 60
+    run = flat_run(400 + 16 * count + SHOT + 420, seed=18)
+    rng = random.Random(118)
+    starts = mark_shots(run, 400, count, spacing=16)
+    for start in starts:
+        for channel in range(4):
+            for sample in PULSE_SAMPLES:
+                short_pulse(run, channel, start, sample, rng)
+    stall_shots(run, starts, 0, stalled)
+    return run, {"flags": FLAG_SCOREBOARD, "scoreboard": True}
+
+
+def check_overload_drain(expected, info):
+    result = expected["results"][-1]
+    assert len(result["headers"]) == 100
+    assert all(kept == [4] * 4 for kept in result["kept"]), result["kept"]
+
+
 def drain():
     """A stall of 300 shots of 40 words with sparse echoes, then the drain at one word a cycle."""
     stalled = 300
@@ -1267,6 +1288,7 @@ RUNS = {
     "boundary": (boundary, check_boundary),
     "random": (random_run, check_random),
     "overload": (overload, check_overload),
+    "overload_drain": (overload_drain, check_overload_drain),
     "drain": (drain, check_drain),
     "drain_headers": (drain_headers, check_drain_headers),
     "drain_random": (drain_random, check_drain_random),
@@ -1339,7 +1361,7 @@ def generate(name, folder):
                                           "cmd.hex", "exp_lat.hex")]
     at_next = sum(1 for result in expected["results"] for e in result["echoes"]
                   if e["hazards"])
-    print("%-13s %6d edges, %d segments, %4d records, %3d headers, %4d window words, "
+    print("%-14s %6d edges, %d segments, %4d records, %3d headers, %4d window words, "
           "%4d commands, %2d latency entries, %2d trailing edges at e+1"
           % (name, stim.edges, len(expected["results"]), *counts, at_next), flush=True)
 

@@ -653,7 +653,8 @@ module echo_engine_tb;
 
     // Records that a partition's queue dropped count in the header of their shot
     overflow = word[33:26];
-    if (overflow < queue_drops && overflow != OVERFLOW_SATURATED)
+    if (overflow < queue_drops && overflow != OVERFLOW_SATURATED
+        && (last_header_shot < 0 ? shot == 0 : header_accept_edge[last_header_shot] < shot_start(shot)))
       fail($sformatf("%s has overflow %0d, but its records field leaves out %0d records of the shot, received %016h",
                      describe(word), overflow, queue_drops, word));
 

@@ -1,7 +1,8 @@
 // Output buffer FIFO
 
 module buffer_fifo #(
-    parameter int SKID = 2
+    parameter int SKID = 2,
+    parameter bit SPILL_FIRST = 0
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -60,7 +61,6 @@ module buffer_fifo #(
     logic                 skid_valid;
     logic                 read_want;
     logic                 write_want;
-    logic                 write_turn_q;
     logic                 read_issue;
     logic                 skid_direct;
     logic                 push_direct;
@@ -79,11 +79,13 @@ module buffer_fifo #(
     assign reads_in_flight = {2'b00, read_pipe_q[0]} + {2'b00, read_pipe_q[1]} + {2'b00, read_pipe_q[2]};
     assign sram_idle = sram_idle_q;
 
-    // Reads and spills from a full skid take turns at the single port, so that neither
-    // side waits more than a cycle while the other one is busy
+    // Give the single port to reads, spilling a full skid in the free cycles, or with
+    // SPILL_FIRST to every skid word that cannot go straight on, so that the writer is
+    // never held while the SRAM has room and the reads take the cycles left over
     assign read_want = (sram_count_q != 9'd0) && ((prefetch_level + reads_in_flight) < 3'(PREFETCH));
-    assign write_want = (skid_count_q == 4'(SKID)) && !skid_direct && (sram_count_q != 9'd256);
-    assign read_issue = read_want && !(write_want && write_turn_q);
+    assign write_want = (SPILL_FIRST || (skid_count_q == 4'(SKID))) && skid_valid && !skid_direct
+                        && (sram_count_q != 9'd256);
+    assign read_issue = SPILL_FIRST ? (read_want && !write_want) : read_want;
     // Direct moves look at the prefetch count before this cycle's pop, to keep the
     // read side out of the write side's timing
     assign skid_direct = skid_valid && sram_idle && (prefetch_count_q < 3'(PREFETCH));
@@ -170,11 +172,7 @@ module buffer_fifo #(
             sram_count_q <= 9'd0;
             read_pipe_q <= 3'b000;
             sram_idle_q <= 1'b1;
-            write_turn_q <= 1'b0;
         end else begin
-            if (read_want && write_want) begin
-                write_turn_q <= !write_turn_q;
-            end
             if (skid_write) begin
                 sram_write_addr_q <= sram_write_addr_q + 8'd1;
             end

@@ -63,7 +63,8 @@ module output_framer (
     logic [8:0]  error_sum;
 
     buffer_fifo #(
-        .SKID (2)
+        .SKID        (3),
+        .SPILL_FIRST (1)
     ) u_record_buffer (
         .clk           (clk),
         .rst_n         (rst_n),

@@ -252,13 +252,15 @@ register is cleared by the reset pin and another is set by a register, by
 The landing checks run it, and also run `sram_paths` on both levels'
 synthesized netlists after `make ci-flow`.
 
-The bench cases `overload`, `drain`, `drain_headers` and `drain_random`
-fill the partitions' record queues and the record buffer, so which records
-are dropped depends on timing that the interface leaves open. Their
-expected files hold every record and the header fields that the stimulus
-decides, and the bench checks the rest by invariants: the order of records
-and headers, each records field between the records received and the
-echoes detected, headers dropped only behind a full record buffer, and
-every missing record counted in an overflow field. Sign-off allows twelve
-bench runs, so they run after `stall` in one run
-(`+test=stall,overload,drain,drain_headers,drain_random`).
+The bench cases `overload`, `drain`, `drain_headers`, `drain_random` and
+`overload_drain` fill the partitions' record queues and the record buffer,
+so which records are dropped depends on timing that the interface leaves
+open. `overload_drain` stalls the stream for 40 shots of the `overload`
+load and drains the record buffer over the next 60 shots while the load
+goes on. Their expected files hold every record and the header fields that
+the stimulus decides, and the bench checks the rest by invariants: the
+order of records and headers, each records field between the records
+received and the echoes detected, headers dropped only behind a full record
+buffer, and every missing record counted in an overflow field. Sign-off
+allows twelve bench runs, so they run after `stall` in one run
+(`+test=stall,overload,drain,drain_headers,drain_random,overload_drain`).
