@@ -254,12 +254,14 @@ column says so.
      - Serious
      - Each partition queues up to four summaries behind the records of
        their shots. The merger drops a record or header that the record
-       buffer will not take without waiting for room in it, and the
-       buffer's port alternates between reads and spills from a full
-       skid.
-     - Bench cases ``overload``, ``drain``, ``drain_headers`` and
-       ``drain_random``, checked by invariants on order, header counts
-       and drop accounting (all four failed on the RTL before the fix)
+       buffer will not take without waiting for room in it. The record
+       buffer spills each skid word that cannot go straight on at once,
+       with a skid of three, and reads take the port's other cycles, so
+       the merger moves a word every cycle.
+     - Bench cases ``overload``, ``drain``, ``drain_headers``,
+       ``drain_random`` and ``overload_drain``, checked by invariants on
+       order, header counts and drop accounting (each failed on the RTL
+       before the fix)
    * - D2
      - ``rst_n`` falls between two edges during a BIST run. The BIST
        collar's command registers had an asynchronous reset, so the
