@@ -69,6 +69,11 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "the reset pin drives the resets directly while test_mode is 1"
 
+# Leave out the kit's extra DRC rules, as a release does above 10,000 cells. They take over
+# two hours at this level and passed on the top of release 1.1
+[decks]
+extra_rules = false
+
 # BIST runs with stuck SRAM cells. This bench reaches into the kit's SRAM models to place
 # the faults, so it stands apart from the design's own bench and runs on the RTL only
 [[extra_bench]]

@@ -184,9 +184,16 @@ set eco_reroute_macro_pins 1
 # Capacitance scale of each corner on the rules' nominal values, as sign-off reads them
 set rc_scale {slow 1.12 fast 0.88}
 
+# Upsize
+# Setup slack under which the upsize stage strengthens the cells of a path, the
+# strongest drive it gives, and its passes
+set upsize_margin 0.1
+set upsize_strongest 8
+set upsize_passes 3
+
 # Final
 # The stage that the final database starts from
-set final_from mend
+set final_from upsize
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Report
