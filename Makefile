@@ -29,7 +29,7 @@ handoff_files = $(2)/handoff/$(1).gds $(2)/handoff/$(1).lef $(foreach corner,$(C
 	$(foreach mode,$(MODES),$(2)/handoff/$(1)_$(mode).sdc) $(2)/handoff/$(1)_scan.stil
 
 # Show a stage's main lines while its whole log goes to a file
-SHOW := awk '/^(\[ERROR|\[WARNING (STA|PPL|PDN|DPL|RSZ-0062)|Error|Reading [0-9]|Synthesized|Placeable|Die |Placed |Halo|Moved|check_setup|Pins |Starting|Scan chain|Setup at|Cells |worst slack|tns |Wrote|Routed|ECO|Router violations|Congested|Shared tie|Mend|Upsize|Rebuffer|Supplies connected|Spare cells|Partition pins|Antenna margin: [0-9]|Route: |Clock net splits|Clock pins delayed|Partition clock|Register clocks|\[INFO (CTS-0036|GRT-0096|DRT-0199|ANT-0002)\])/ { print; fflush() }'
+SHOW := awk '/^(\[ERROR|\[WARNING (STA|PPL|PDN|DPL|RSZ-0062)|Error|Reading [0-9]|Synthesized|Placeable|Die |Placed |Halo|Moved|check_setup|Pins |Starting|Scan chain|Setup at|Cells |worst slack|tns |Wrote|Routed|ECO|Router violations|Congested|Shared tie|Mend|Upsize|Spare clocks|Rebuffer|Supplies connected|Spare cells|Partition pins|Antenna margin: [0-9]|Route: |Clock net splits|Clock pins delayed|Partition clock|Register clocks|\[INFO (CTS-0036|GRT-0096|DRT-0199|ANT-0002)\])/ { print; fflush() }'
 
 .PHONY: all synth-channel place-channel route-channel views-channel synth-top place-top route-top \
 	handoff handoff-channel handoff-top ci-flow check-floorplan check-floorplan-channel check-floorplan-top \
@@ -143,6 +143,9 @@ $(2)/mend.key: $(2)/eco.odb $(3) FORCE
 $(2)/upsize.key: $(2)/mend.odb $(3) FORCE
 	@flow/stage_key.sh $$@ flow/upsize.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Routing ECO Extraction Upsize) $(call flow_sdcs,$(1)) $$< $(3) $(SETTINGS)
 
+$(2)/spare_clocks.key: $(2)/upsize.odb $(3) FORCE
+	@flow/stage_key.sh $$@ flow/spare_clocks.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Routing ECO Extraction Spares) $(call flow_sdcs,$(1)) $$< $(3) $(SETTINGS)
+
 $(2)/final.key: $(2)/$(8).odb $(3) FORCE
 	@flow/stage_key.sh $$@ flow/final.tcl flow/open.tcl $(call sections,$(1),Design Floorplan Placement Routing Extraction Final Report) $(call flow_sdcs,$(1)) $$< $(3) $(SETTINGS)
 
@@ -241,7 +244,7 @@ endef
 
 $(eval $(call level_rules,echo_channel,$(CHANNEL),,$(CHANNEL_MACROS),,,,mend))
 $(eval $(call level_rules,echo_engine,$(TOP),$(PARTITION_VIEWS) $(CHANNEL)/reports/scan_order.txt,$(TOP_MACROS),\
-	$(CHANNEL)/handoff/echo_channel.lef,$(CHANNEL)/final.gds,$(CHANNEL)/handoff/echo_channel_scan.stil,upsize,$(CHANNEL)))
+	$(CHANNEL)/handoff/echo_channel.lef,$(CHANNEL)/final.gds,$(CHANNEL)/handoff/echo_channel_scan.stil,spare_clocks,$(CHANNEL)))
 
 # The partition's chain order, which the top's stitching reads
 $(CHANNEL)/reports/scan_order.txt: $(CHANNEL)/place_gp.odb

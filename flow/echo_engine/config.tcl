@@ -191,9 +191,15 @@ set upsize_margin 0.1
 set upsize_strongest 8
 set upsize_passes 3
 
+# Spares
+# Farthest clock driver of a spare flop, and the most pins that a leaf net may reach
+# after one is added
+set spare_clock_reach 1000
+set spare_clock_fanout 8
+
 # Final
 # The stage that the final database starts from
-set final_from upsize
+set final_from spare_clocks
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Report
