@@ -22,6 +22,19 @@ $settings eval [list source $config]
 set spare_cells [$settings eval {set spare_cells}]
 interp delete $settings
 
+# Take out the layout's own spare cells, so that the test clusters stand alone
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
+}
+
 # Place a grid of spare clusters over the core, each a row of cells centred on its grid point
 set core [$block getCoreArea]
 set cluster 0
@@ -102,17 +115,28 @@ foreach inst [$block getInsts] {
 foreach entry [lsort -dictionary -index 0 $diodes] {
   set diode [lindex $entry 1]
   lassign [guarded_pin $diode] pin px py distance
+
+  # Take out a diode that guards no pin in the source layout, so that the clean case is clean
   if {$pin eq ""} {
-    error "[$diode getName] guards no pin"
+    puts "Removed [$diode getName], which guards no pin in the source layout"
+    $diode setDoNotTouch 0
+    odb::dbInst_destroy $diode
+    continue
   }
   if {$distance > 10 * $dbu} {
+    $diode setPlacementStatus PLACED
     $diode setLocation [expr {$px - [[$diode getMaster] getWidth] / 2}] [expr {$py - [[$diode getMaster] getHeight] / 2}]
     incr moved
   }
   regsub {_?[0-9]+$} [$diode getName] "" kind
   dict incr kinds $kind
   if {[dict get $kinds $kind] <= 10 || $kind eq "port_diode"} {
-    odb::dbStringProperty_create $diode guards $pin
+    set property [odb::dbStringProperty_find $diode guards]
+    if {$property eq "NULL"} {
+      odb::dbStringProperty_create $diode guards $pin
+    } else {
+      $property setValue $pin
+    }
     lappend tagged [list $diode $pin]
   } else {
     lappend untagged $diode
@@ -144,6 +168,7 @@ switch $fault {
   }
   far_diode {
     lassign [$diode getLocation] x y
+    $diode setPlacementStatus PLACED
     set step [expr {$x + 50 * $dbu < [$core xMax] ? 40 * $dbu : -40 * $dbu}]
     $diode setLocation [expr {$x + $step}] $y
     puts "Moved [$diode getName] 40 um farther from $pin"
