@@ -8,27 +8,25 @@ north edge facing the host-side packer, and its test pins on the west
 edge. Port behaviour is given in the interface document, and these notes
 cover what you need to place the block, feed it, clock it and test it.
 
-The block to place is release 1.1 (commit 8871091), the last layout that
-is signed off, and the figures below are its own unless a section says
-otherwise. It is the layout of the flow at commit 8a7a78c, built by
-``make handoff NUM_THREADS=6`` and streamed to GDS by the flow of
-da7e647. The partition's layout is the one of commit 18ea01c, which that
-flow rebuilds byte for byte, and the top's layout adds the closure stage
-on the routed top. Release 1.0 is commit 332afbb, the layout of the flow
-of 18ea01c at both levels.
+The block to place is release 1.2. Both levels were laid out from an
+empty build folder by the flow of this commit, with
+the RTL fixes of design review cases D1 and D2 and clusters of spare cells
+at both levels (run record "Release 1.2: both levels laid out again with
+the RTL fixes"). Release 1.1 remains available at commit 8871091, and
+release 1.0 is commit 332afbb.
 
-The flow of the current commit, for release 1.2, places spare cells at
-both levels and has no closure stage, so it no longer rebuilds release
-1.1. That flow has been laid out once, at commit c821948, and the layout
-misses setup at both levels and is not signed off (see Open items).
+Both levels are signed off: their record and release runs of the sign-off
+command end in SIGNOFF PASS. The top's DRC leaves out the kit's extra
+rules, as a release run does on a design of over 10,000 cells. Three of
+the project's own checks miss on this layout and stand in the pending
+list (see Open items).
 
-The sources of the figures are the record runs on da7e647
-of the sign-off command at both levels (``signoff run signoff/NAME.toml
---record``, "record run" below), the project's own checks on the same
-final databases (``tests/own_checks.sh``, "own check" below), the reports
-of ``scripts/reports/compare_views.py`` and
-``scripts/reports/worst_paths.tcl``, and the hand-off views. Each table
-names its run.
+The figures below come from the record runs of the sign-off command on
+this layout at both levels (``signoff run signoff/NAME.toml --record``,
+"record run" below), the partition's release run (``--release``), the
+project's own checks on the same final databases (``tests/own_checks.sh``,
+"own check" below), the flow's final reports and logs, and the hand-off
+views. Each table names its run.
 
 Outline and pins
 ----------------
@@ -106,8 +104,8 @@ current is that power over 1.20 V. No peak current has been measured.
 ==================  ==========  ===========================  ===================================
 Load                Power (mW)  Mean current at 1.20 V (mA)  Run
 ==================  ==========  ===========================  ===================================
-Whole block         181.8       151.5                        Record run of the top
-Each partition      36.98       30.8                         Record run of the partition
+Whole block         187.2       156.0                        Record run of the top
+Each partition      38.00       31.7                         Record run of the partition
 ==================  ==========  ===========================  ===================================
 
 The static drop inside the block, at the workload's mean power with ideal
@@ -117,10 +115,10 @@ supplies along every pin strap, and what it leaves of the specification's
 =============================================  ================  ================  ===================================
 Drop                                           VDD               VSS               Run
 =============================================  ================  ================  ===================================
-Top, to its TopMetal2 pins                     0.130% (1.56 mV)  0.12% (1.42 mV)   Record run of the top
-Partition, to its TopMetal1 pins               0.096% (1.15 mV)  0.080% (0.96 mV)  Record run of the partition
-Both levels, worst drops added                 0.226% (2.71 mV)  0.199% (2.38 mV)  Sum of the above
-Left for your grid                             2.77% (33.3 mV)   2.80% (33.6 mV)   3% less the sum
+Top, to its TopMetal2 pins                     0.132% (1.59 mV)  0.119% (1.43 mV)  Record run of the top
+Partition, to its TopMetal1 pins               0.088% (1.06 mV)  0.091% (1.09 mV)  Record run of the partition
+Both levels, worst drops added                 0.220% (2.64 mV)  0.210% (2.52 mV)  Sum of the above
+Left for your grid                             2.78% (33.4 mV)   2.79% (33.5 mV)   3% less the sum
 =============================================  ================  ================  ===================================
 
 Note that the specification shares the 3% as 1.5% for the top and 1.5%
@@ -140,13 +138,13 @@ and SRAM clock pin of both levels within these times of the pin:
 ==================  ===========  =============  =========  =============================================
 Corner              Latest (ns)  Earliest (ns)  Skew (ns)  Run
 ==================  ===========  =============  =========  =============================================
-Slow, 1.08 V 125 C  3.370        2.859          0.512      Own check ``flat_timing``
-Fast, 1.32 V -40 C  1.446        1.184          0.262      Own check ``flat_timing``
+Slow, 1.08 V 125 C  3.439        3.013          0.426      Own check ``flat_timing``
+Fast, 1.32 V -40 C  1.452        1.249          0.203      Own check ``flat_timing``
 ==================  ===========  =============  =========  =============================================
 
 The specification's limits are 5.1 ns of insertion and 0.6 ns of skew. The
-mean arrival over the top level's registers is 2.922 ns at the slow corner,
-1.839 ns at the typical and 1.252 ns at the fast one (release run of the
+mean arrival over the top level's registers is 3.056 ns at the slow corner,
+1.922 ns at the typical and 1.308 ns at the fast one (record run of the
 top). The port budgets below count from that mean arrival, not
 from the pin, so your tree must clock the ADC interface, the host-side
 packer and the tester's registers in step with the block's registers, or
@@ -159,9 +157,11 @@ Reset
 synchronizer flops and two pipe registers at the top, so the block leaves
 reset at the fifth rising edge after ``rst_n`` rises. The interface
 document (Reset) gives the first edges at which samples and commands are
-taken. ``clk`` must run for the release.
+taken. ``clk`` must run during the reset and for the release.
 
-A reset in mid-traffic clears every register at once. ``cmd_ready``,
+A reset in mid-traffic clears every register at once, except the BIST
+collar's command registers, which drive the SRAMs' BIST enables and take
+the reset at the next clock edge (design review, case D2). ``cmd_ready``,
 ``echo_valid``, ``bist_done`` and ``bist_fail`` fall without waiting for a
 clock edge. The output word not yet accepted and the packets not yet in
 effect are lost, a running BIST stops, and the configuration returns to
@@ -203,15 +203,17 @@ Ports                                          Edge   Direction  Outside (ns)   
 =============================================  =====  =========  ==============  =================================
 
 The top's record run met every budget it timed, with setup slack of
-+0.163 ns and hold slack of +0.083 ns over all modes and corners.
-The worst setup path is an input budget, ``cmd_data[4]`` into the command
-decoder (+0.164 ns in the worst-path report). In the shift mode
-``scan_en`` and ``test_mode`` are timed inputs, and neither binds: in the
-flat timing the shift mode's worst setup is +13.509 ns and its worst
-recovery +13.114 ns, both on ``rst_n`` into a partition, and no
-``test_mode`` path is among the ten worst removal paths of the shift mode
-at the fast corner, whose worst is +0.328 ns (worst-path report). The
-partition budgets are in the specification (Partition port budgets).
++0.278 ns and hold slack of +0.081 ns over all modes and corners. The
+worst setup path lies inside the echo merger, and the worst hold path is
+an input budget, ``scan_in[27]`` into the record buffer's SRAM input
+register at the fast corner. In the shift mode ``scan_en`` and
+``test_mode`` are timed inputs, and neither binds. The flat timing gives
+the shift mode's worst setup slack as +13.848 ns (own check
+``flat_timing``). In the top's record run the shift mode's worst recovery
+is +13.861 ns, on ``rst_n`` into a boundary register, and its worst
+removal at the fast corner is +0.432 ns, from the reset pipe into the
+record buffer. The partition budgets are in the specification (Partition
+port budgets).
 
 Test
 ----
@@ -233,7 +235,7 @@ Scan test runs at 25 MHz (40 ns):
    ``rst_n`` directly, so no shifted bit reaches a reset.
 2. Set ``scan_en`` to 1, drive ``scan_in`` before each rising edge and read
    ``scan_out`` before the next one. As many edges as the longest chain
-   has flops (700 in release 1.1) load every chain.
+   has flops (727 in release 1.2) load every chain.
 3. Set ``scan_en`` to 0 for the capture edge. In the shift mode both
    ``scan_en`` and ``test_mode`` are timed as inputs with the west edge's
    4.0 ns budget, so ``scan_en`` may change between the last shift edge and
@@ -243,19 +245,21 @@ Scan test runs at 25 MHz (40 ns):
    synchronizer and reset pipe flops are in the chains and hold scan data.
 
 All clock gates open while ``scan_en`` is 1. No chain inverts. The chains
-of release 1.1, from the hand-off's scan description, which the own check
+of release 1.2, from the hand-off's scan description, which the own check
 ``scan_shift`` shifts through on the final netlists:
 
 ====================  =====================  =========================  =================================================
 Chains                ``scan_in`` bits       Flops                      Contents
 ====================  =====================  =========================  =================================================
-Channel c (0 to 3)    6c to 6c+5             699 each, 700 on bit 7     The partition's chain (602 flops, 601 on its
-                                                                        bit 5), then a segment of 97 or 98 top flops
-Top                   24 to 27               699, 699, 699, 698         Top flops
+Channel c (0 to 3)    6c to 6c+5             726 each, 727 on bit 6     The partition's chain (628 flops, 625 on its
+                                                                        bit 5), then a segment of 98 top flops (101
+                                                                        after the partition's bit 5, 99 on bit 6)
+Top                   24 to 27               723, 723, 723, 722         Top flops
 ====================  =====================  =========================  =================================================
 
-The 28 chains hold all 19,572 flops of release 1.1. The hand-off gives them
-twice: ``echo_engine_scan.stil``, a STIL description with each chain's
+The 28 chains hold all 20,316 flops of release 1.2, the 343 spare flops
+included (see Spare cells). The hand-off gives them twice:
+``echo_engine_scan.stil``, a STIL description with each chain's
 ``scan_in`` and ``scan_out`` pins, its length and its ordered cells, for a
 pattern generator, and ``scan_order.txt``, the same order as plain text.
 
@@ -286,21 +290,38 @@ Cycles from ``bist_start`` to ``bist_done``    5,131   11,999  Bench case ``bist
 Spare cells
 -----------
 
-Release 1.1 has no spare cells. The flow of the current commit places
-clusters of spare cells at both levels for a change made in metal alone
-(specification, Spare cells). In that flow's layout at commit c821948,
-which is not signed off, each partition holds 35 clusters of 16 cells
-over its whole core, and the top 63 clusters of 8 cells over the band of
-its units, north of the partitions' boundary strips, with one more by the
-west test pins (run record "Release 1.2: first layout of both levels with
-spare cells and the shared closure rules"). The pattern is meant to keep every logic cell
-within 150 um of a cluster's centre, but the own check ``spare_reach`` has
-not run on that layout.
+Release 1.2 places clusters of spare cells at both levels for a change
+made in metal alone (specification, Spare cells). Each partition holds 35
+clusters of 16 cells over its whole core. The top holds 63 clusters of 8
+cells over the band of its units north of the partitions, along the north
+side of each partition's boundary strip, and by the west test pins (flow,
+placement log):
 
-The spare flops sit in the scan chains of their level and are clocked,
-reset and scan-enabled like every other flop, so the chains of that layout
-hold more flops than the release 1.1 chains under Test. Their lengths were
-not recorded. The spare gates, their tie cells and tie nets are marked
+================  ========  ==========================================================  =================
+Level             Clusters  Cells of one cluster                                        Run
+================  ========  ==========================================================  =================
+``echo_channel``  35        2 ``sdfrbpq_1``, 2 ``nand2_1``, 2 ``nor2_1``, 2 ``inv_1``,  Own check
+                            ``mux2_1``, ``buf_4``, ``a21oi_1``, ``o21ai_1``,            ``cell_count``
+                            ``xor2_1``, 3 ``tielo``
+``echo_engine``   63        ``sdfrbpq_1``, ``nand2_1``, ``nor2_1``, ``inv_1``,          Own check
+                            ``mux2_1``, ``buf_4``, 2 ``tielo``                          ``cell_count``
+================  ========  ==========================================================  =================
+
+That is 560 spare cells in each partition and 504 at the top. The pattern
+is meant to keep every logic cell within 150 um of a complete cluster, and
+on this layout it does not (own check ``spare_reach``). A partition cell
+near the south edge (``_17674_``) lies 169.1 um from its nearest cluster,
+and a flop of the echo merger at the top 216.4 um. The repair stages gave
+the spare flop of the top's cluster c48 the next drive strength
+(``sdfrbpq_2``), so the check counts that cluster as incomplete.
+
+The spare flops sit in the scan chains of their level, 70 in each
+partition and 63 at the top, and they are counted in the chain lengths
+under Test. They are clocked, reset and scan-enabled like every other
+flop. The top's spare-clock stage moves a spare flop whose clock driver
+stands more than 1,000 um away onto the nearest leaf of the register
+tree. In this layout it moved one, ``spare_c50_flop_0``, from a driver
+1,302 um away to a leaf 318 um away. The spare gates, their tie cells and tie nets are marked
 dont-touch in the final databases. An ECO that uses a spare cell clears
 that mark first, rewires the pins it needs away from the tie net, and
 routes the changed nets. The cells stay placed, so such a change alters
@@ -315,51 +336,65 @@ The LEF gives every signal pin the gate and diffusion areas behind it
 ===============================================  ========================  =====================  ============
 Pins                                             ANTENNAGATEAREA (um2)     ANTENNADIFFAREA (um2)  Run
 ===============================================  ========================  =====================  ============
-``adc_data``, ``cmd_valid``, ``echo_ready``      0.2132                    2.0154                 Hand-off LEF
+``adc_data``, ``cmd_valid``, ``echo_ready``,     0.2132                    2.0154                 Hand-off LEF
+``scan_en``
 ``cmd_data``                                     0.2132 to 0.3146          2.0154                 Hand-off LEF
-``scan_in``                                      0.1092 to 0.7254          2.0154                 Hand-off LEF
-``scan_en``, ``bist_start``                      0.1092                    2.0154                 Hand-off LEF
-``rst_n``                                        0.4264                    2.0154                 Hand-off LEF
+``scan_in``                                      0.2132 to 0.7254          2.0154                 Hand-off LEF
+``bist_start``                                   0.1092                    2.0154                 Hand-off LEF
+``rst_n``                                        0.3614                    2.0154                 Hand-off LEF
 ``test_mode``                                    0.7254                    2.0154                 Hand-off LEF
 ``adc_shot``                                     2.1762                    2.0154                 Hand-off LEF
 ``clk``                                          2.9016                    2.0154                 Hand-off LEF
-Outputs                                          --                        0.7068                 Hand-off LEF
+``scan_out[23]``                                 --                        2.8272                 Hand-off LEF
+Other outputs                                    --                        0.7068                 Hand-off LEF
 ===============================================  ========================  =====================  ============
 
 The diffusion on every input is a diode (``sg13g2_antennanp``) that the
 block places inside its core beside the pin, and your antenna check counts
-it. In release 1.1 both levels place such diodes at global routing, and
-the router's repair adds a few more where its check still finds a net over
-the rule:
+it. Both levels place such diodes in the placement and global routing
+stages, beside every input pin and SRAM input pin, and the top also beside
+every cell that a partition output drives. The route, ECO and mend stages
+then put a diode beside each gate that the router reads within its 10%
+margin of the limit where no diode is near, and the router's own repair
+adds more where its check still finds a net over the rule:
 
 ============================================  ==================  ==================  =====================
 Diodes                                        In each partition   At the top          Run
 ============================================  ==================  ==================  =====================
-Beside the level's input pins                 98                  148                 Flow, ``grt`` stage
-Beside each partition input, at the top       --                  832                 Flow, ``grt`` stage
-Beside each SRAM input pin                    194                 232                 Flow, ``grt`` stage
-Added by the router's repair                  15                  159                 Flow, ``grt``,
-                                                                                          ``route``, ``eco``
-                                                                                          and ``closure``
+Beside the level's input pins                 98                  148                 Flow, ``place_gp``
+                                                                                          and ``grt`` stages
+Beside each cell that a partition output      --                  440                 Flow, ``grt`` stage
+drives, at the top
+Beside each SRAM input pin                    202                 234                 Flow, ``place_gp``
+                                                                                          and ``grt`` stages
+Beside gates read within the margin           7                   53                  Flow, ``route`` and
+                                                                                          ``upsize`` stages
+Added by the router's repair                  4                   125                 Flow, ``grt``,
+                                                                                          ``route``, ``eco``,
+                                                                                          ``upsize`` and
+                                                                                          ``spare_clocks``
                                                                                           stages
-Beside gates read within the margin           --                  64                  Flow, ``closure``
-                                                                                          stage
-All antenna diodes in the final database      307                 1,435               ``scripts/size_table.py``
+All antenna diodes in the final database      311                 1,000               Flow, final report
 ============================================  ==================  ==================  =====================
 
-The SRAM diodes sit just outside each SRAM's pin edge, one on every net
-into its input pins, clock pins aside, because the router's antenna check
-leaves out the Metal2 that the SRAM's LEF gives each pin. At the top, 144
-of the repair's diodes came in the ECO stage, after it rerouted 2,024 nets.
-Release 1.1's closure stage puts a diode beside each gate that the router
-reads within its 10% margin of the limit where no diffusion guards it,
-counting on a net from a partition output the steps up to the one where it
-credits the partition pin's diffusion (run record "Closure ECO on the
-routed top"). The sign-off antenna check passed at both levels in the
-record runs. The project's stricter reading of the kit's antenna deck
-(own check ``strict_antenna``), which judges each gate with the diodes
-joined at each metal step, finds no marker on either level's GDS; on the
-top of 18ea01c it had found 38, on four cells inside the block.
+The partition inputs need no diode at the top, because each has its own
+inside the partition. The SRAM diodes sit just outside each SRAM's pin
+edge, one on every net into its input pins, clock pins aside, because the
+router's antenna check leaves out the Metal2 that the SRAM's LEF gives
+each pin. At the top, 86 of the repair's diodes came in the route stage
+and 33 in the ECO stage.
+
+The own check ``diode_reach`` fails at the top, where 93 of the 994
+diodes that it measures lie more than 25 um from the pin they guard. Of
+these, 41 come from the router's repair, the farthest (``ANTENNA_49``)
+1,184 um from its pin, and 52 sit by cells that a partition output
+drives, the farthest 43.3 um away. Six more of the repair's diodes sit on
+one net (``net15408``) that reaches no input pin or port. In the
+partition every diode lies within its reach, the farthest 33.3 um from an
+SRAM pin. The sign-off antenna check passed at both levels in the record runs.
+The project's stricter reading of the kit's antenna deck (own check
+``strict_antenna``), which judges each gate with the diodes joined at each
+metal step, finds no marker on either level's GDS.
 
 Views
 -----
@@ -410,10 +445,10 @@ parasitics, no derates or port delays, 20 fF on each output), and holds the
 LEF pins to the GDS pin shapes and labels. Differences are the model's
 figure less the flat one, so a negative figure means the view is
 optimistic by that much. The script fails when any arc is optimistic by
-more than 0.05 ns. The largest difference of each kind, over the slow,
-typical and fast views that the views scripts of commit 104ad17 write for
-the release 1.1 layout (commit 8871091), compared by the script of
-fa70896:
+more than 0.05 ns. The comparison was not run on release 1.2. The largest
+difference of each kind below is from release 1.1 (commit 8871091), whose
+views were written by the same views scripts, over its slow, typical and
+fast views:
 
 ==========================================  ==========  ==========  ==========  ======================
 Arcs                                        Slow (ns)   Typ (ns)    Fast (ns)   Largest at
@@ -428,12 +463,12 @@ arcs                                        -0.012      -0.007      -0.004      
 ``rst_n`` setup                             0.000       0.000       0.000       --
 ==========================================  ==========  ==========  ==========  ======================
 
-No arc is in one view only, and none is optimistic by more than 0.012 ns.
-The input arcs agree exactly, because the top's views are timed on the
-same flat netlists and parasitics. What the comparison still measures
-there is how the model gathers each port's paths into one arc. The output
-arcs differ by up to 0.012 ns, as before, because the model extends each
-output's delay over its load with the driving buffer's own table. The
+In release 1.1 no arc was in one view only, and none was optimistic by
+more than 0.012 ns. The input arcs agree exactly, because the top's views
+are timed on the same flat netlists and parasitics. What the comparison
+still measures there is how the model gathers each port's paths into one
+arc. The output arcs differ by up to 0.012 ns, because the model extends
+each output's delay over its load with the driving buffer's own table. The
 ``rst_n`` arc is compared over every endpoint of the reset, since the
 reset's delay bound ignores the clock latency, so the path of worst slack
 is not the one of worst margin.
@@ -444,12 +479,13 @@ while the top drives the partition pins of ``scan_en`` and of the reset
 (through the ``test_mode`` selection) with slews of 0.77 to 1.10 ns at
 the slow corner, so the old views were optimistic by up to 0.286 ns on
 ``scan_en``, 0.195 ns on ``rst_n`` and 0.079 ns on ``test_mode`` (run
-record "The top's timing views against flat timing"). Replace any copy of
-the top's views from release 1.1. The partition's views are unchanged.
+record "The top's timing views against flat timing"). Both levels were
+laid out again for release 1.2, so replace every view of release 1.1 at
+both levels.
 
-The LEF pins match the GDS: 256 of 256 pins (310 rectangles) of the top
-and 222 of 222 (247 rectangles) of the partition, in layer, rectangle and
-label, with no mismatch.
+On release 1.1 the script found the LEF pins to match the GDS in layer,
+rectangle and label. Release 1.2's LEF has the same pins (256 at the top,
+222 in the partition), but their match to the GDS has not been checked.
 
 Open items
 ----------
@@ -457,21 +493,12 @@ Open items
 * Neither level carries metal or active fill, and the kit's density rules
   were not checked at either level. You must fill the chip and check
   density there.
-* The layout of the release 1.2 flow at commit c821948 misses setup
-  at the slow corner, by 0.234 ns in the partition and 0.154 ns at the
-  top, and holds +0.030 and +0.035 ns at the fast corner, under the
-  flow's margin of 0.08 ns (the flow's final reports, run record "Release
-  1.2: first layout of both levels with spare cells and the shared closure
-  rules"). No sign-off run was made on it, and the own checks
-  ``spare_reach`` and ``diode_reach`` did not run on it. Place release
-  1.1 until a layout of that flow is signed off.
-* In release 1.1 the top's closure stage makes up for two causes in the
-  stages that both levels share (diodes for partition outputs legalized
-  far from their gates, antenna margin kept only after a violation) and
-  for the ECO stage's hold repair on estimated wires. Five of its diodes
-  sit 26 to 61 um from their gates, whose ratios the stricter reading
-  passes (run record "Closure ECO on the routed top").
-* Clock skew across both levels is 0.512 ns at the slow corner against the
+* Three of the project's own checks miss on release 1.2. ``cell_count`` finds the top over its ceiling (see
+  the last item), ``spare_reach`` finds cells beyond the reach of the
+  spare clusters and an incomplete cluster (see Spare cells), and
+  ``diode_reach`` finds diodes far from the pins they guard (see Antenna
+  data at the pins).
+* Clock skew across both levels is 0.426 ns at the slow corner against the
   specification's 0.6 ns (own check ``flat_timing``).
 * The specification's shares of the 3% drop leave none for your grid, the
   drop along the TopMetal2 straps to where your grid joins them has not
@@ -481,8 +508,10 @@ Open items
   generated, so no fault coverage has been measured.
 * Shots shorter than 16 words are not supported (see the specification,
   Shots).
-* With the design's own bench alone, the top's control logic catches 15
-  of 20 mutants, one above the bar of 14 and one short of the aim of 16
-  (release run of the top).
-* The engine places 121,440 cells against the plan's estimate of 76,500,
-  within both locked ceilings (own check ``cell_count``).
+* With the design's own bench alone, the top's control logic catches 75%
+  of its mutants (15 of 20), against the bar of 70% (record and release
+  runs of the top).
+* The engine places 127,018 cells (25,010 at the top and 25,502 in each
+  partition) against the plan's estimate of 76,500. The partition is
+  within its locked ceiling of 32,000 and the top is not (own check
+  ``cell_count``).

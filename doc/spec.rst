@@ -443,9 +443,8 @@ partition synthesized to 22,254 cells, and six taps save about 1,200, so
 TAPS is 6.
 
 The tables below count each level's cells by unit, in the synthesized
-netlist and in the final database of the signed-off layout (run records
-"Closure under the locked outline" and "Closure ECO on the routed top",
-flow of commit 8a7a78c, whose partition is the layout of 18ea01c). The
+netlist and in the final database of release 1.2 (run record "Release
+1.2: both levels laid out again with the RTL fixes"). The
 synthesized totals are the count that the sign-off size check reads, and
 the placed totals are the project's own cell count, which leaves out fill
 cells and antenna diodes. Flops, clock gates and SRAMs carry their unit in
@@ -472,23 +471,24 @@ input is missing or a total differs from the project's counts.
 ----------------------  ------------------------------  ------------------------------------
 Unit                    Flops   Gates  Buffers   Total  Flops   Gates  Buffers  Hold   Total
 ======================  =====  ======  =======  ======  =====  ======  =======  ====  ======
-``u_clip_timer``          609   3,675      323   4,607    609   3,675      316    --   4,600
-``u_cfar_detector``       599   3,203      252   4,054    599   3,203      162    --   3,964
-``u_matched_filter``      344   3,292      271   3,907    344   3,292      206    --   3,842
-``u_baseline_tracker``    307   3,028      316   3,651    307   3,028      291    --   3,626
-``u_record_builder``      427   1,184      129   1,740    427   1,182      180    10   1,799
-``u_walk_corrector``      378   1,066       89   1,533    378   1,065      103    91   1,637
-``u_window_capture``      592     570       60   1,222    592     573       81   108   1,354
-``u_config``              218     110       21     349    218     110       57    36     421
-``u_bist_collar``          51     140        3     194     51     140       21     5     217
-``u_sample_input``         86      43        2     131     86      43       22    20     171
-Reset tree                 --       3       --       3     --       3      426    --     429
-Scan enable tree           --      --       --      --     --      --      640    --     640
-Scan chains                --      --       --      --     --      --       15   160     175
-Output ports               --      --      121     121     --      --      118    --     118
-Clock tree                 --      --       --      --     --     236      902    --   1,138
-Tie cells                  --       2       --       2     --     196       --    --     196
-Total                   3,611  16,316    1,587  21,514  3,611  16,746    3,540   430  24,327
+``u_clip_timer``          609   3,657      307   4,573    609   3,656      388    --   4,653
+``u_cfar_detector``       599   3,184      256   4,039    599   3,184      173    --   3,956
+``u_matched_filter``      344   3,320      263   3,927    344   3,320      213    --   3,877
+``u_baseline_tracker``    307   3,055      303   3,665    307   3,055      252    --   3,614
+``u_record_builder``      510   1,525      179   2,214    510   1,525      196     7   2,238
+``u_walk_corrector``      378   1,064       87   1,529    378   1,063      114    88   1,643
+``u_window_capture``      592     583       57   1,232    592     585       78   111   1,366
+``u_config``              218     110       21     349    218     110       55    10     393
+``u_bist_collar``          52     151        5     208     52     151       24     2     229
+``u_sample_input``         86      45        2     133     86      45       22    21     174
+Reset tree                 --       2       --       2     --       2      472    --     474
+Scan enable tree           --      --       --      --     --      --      670    --     670
+Scan chains                --      --       --      --     --      --       15   183     198
+Output ports               --      --      121     121     --      --      118     2     120
+Clock tree                 --      --       --      --     --     210      912    --   1,122
+Tie cells                  --       2       --       2     --     215       --    --     215
+Spare cells                --      --       --      --     70     455       35    --     560
+Total                   3,695  16,698    1,601  21,994  3,765  17,576    3,737   424  25,502
 ======================  =====  ======  =======  ======  =====  ======  =======  ====  ======
 
 =====================  =====  ======  =======  ======  =====  ======  =======  =====  ======
@@ -496,68 +496,65 @@ Total                   3,611  16,316    1,587  21,514  3,611  16,746    3,540  
 ---------------------  ------------------------------  -------------------------------------
 Unit                   Flops   Gates  Buffers   Total  Flops   Gates  Buffers   Hold   Total
 =====================  =====  ======  =======  ======  =====  ======  =======  =====  ======
-``u_output_framer``    1,684   5,098      709   7,491  1,684   5,098      902    473   8,157
-``u_echo_merger``      2,106   3,116      347   5,569  2,106   3,115      824     68   6,113
-``u_window_reader``      503   2,866      315   3,684    503   2,861      501     20   3,885
-``u_boundary0``          173      62        7     242    173      68       72     91     404
-``u_boundary1``          173      15        1     189    173      15        3     30     221
-``u_boundary2``          173      55        5     233    173      55       55      1     284
-``u_boundary3``          173      15        1     189    173      15       24     32     244
-``u_command_decoder``     76     278       38     392     76     278       49     --     403
-``u_bist_controller``     46     188       21     255     46     188       19     --     253
+``u_output_framer``    1,749   5,422      732   7,903  1,749   5,422    1,050    465   8,686
+``u_echo_merger``      2,106   3,227      349   5,682  2,106   3,227      738      4   6,075
+``u_window_reader``      503   2,798      305   3,606    503   2,792      533     13   3,841
+``u_command_decoder``     76     276       37     389     76     276       54      1     407
+``u_boundary0``          173      60        6     239    173      66       62     --     301
+``u_boundary1``          173      15        1     189    173      15        3      9     200
+``u_boundary2``          173      55        5     233    173      55       41     40     309
+``u_boundary3``          173      15        1     189    173      15       39     30     257
+``u_bist_controller``     46     189       18     253     46     189       20      1     256
 ``u_reset_sync``           2      --       --       2      2      --       --     --       2
-Outside the units         19       4        1      24     19       4       23      1      47
-Reset tree                --       5        1       6     --       5      195     --     200
-Scan enable tree          --      --       --      --     --      --      903      1     904
-Scan chains               --      --       --      --     --      --        7    614     621
+Outside the units         19       4        1      24     19       4       28      2      53
+Reset tree                --       5        1       6     --       5      213     --     218
+Scan enable tree          --      --       --      --     --      --      943     --     943
+Scan chains               --      --       --      --     --      --        9    556     565
 Output ports              --       2       78      80     --       2      157     --     159
-Partition pins            --       6       --       6     --       6      141     --     147
-Clock tree                --      --       --      --     --     132    1,395     --   1,527
-Tie cells                 --       2       --       2     --     561       --     --     561
-Total                  5,128  11,712    1,524  18,364  5,128  12,403    5,270  1,331  24,132
+Partition pins            --       6       --       6     --       6      134     --     140
+Clock tree                --      --       --      --     --     150    1,380     --   1,530
+Tie cells                 --       2       --       2     --     564       --     --     564
+Spare cells               --      --       --      --     63     378       63     --     504
+Total                  5,193  12,076    1,534  18,803  5,256  13,166    5,467  1,121  25,010
 =====================  =====  ======  =======  ======  =====  ======  =======  =====  ======
 
-The placed counts leave out 307 antenna diodes and 43,212 fill cells in the
-partition, and 1,435 antenna diodes and 260,674 fill cells at the top. The
-engine places 121,440 cells (24,132 of the top's own and 4 x 24,327) against
+The placed counts leave out 311 antenna diodes and 42,563 fill cells in the
+partition, and 1,000 antenna diodes and 260,839 fill cells at the top. The
+engine places 127,018 cells (25,010 of the top's own and 4 x 25,502) against
 the estimate of 76,500.
 
 .. End of the generated text
 
-The partition synthesizes to 21,514 cells, 5,514 over its estimate before
-any layout. The four signal-processing units hold 16,219 of them, more
+The partition synthesizes to 21,994 cells, 5,994 over its estimate before
+any layout. The four signal-processing units hold 16,204 of them, more
 than the whole estimate, and most of them are arithmetic gates: the clip
 timer's radix-4 edge dividers, the CFAR window sums, the matched filter's
 taps and the baseline tracker's look-ahead filters. Their flops are few
-(307 to 609 each). Layout adds 2,813 cells, 2,573 of them in rows that
-serve the whole partition rather than one unit: the clock tree (1,138), the
-scan enable tree (640), the reset tree (426 more than synthesis), the tie
-cells (194 more) and the scan chains (175). The units grow by 243 cells,
-with 270 hold cells among them, most of which hold the SRAM inputs of the
-walk corrector and the window capture, and the output port buffers shrink
-by 3. The walk corrector's third queue entry (see Memories) gave that unit
-37 more flops and 227 more cells than in the synthesis of commit 16cf7c4,
-and the partition as a whole synthesized 419 more cells.
+(307 to 609 each). Layout adds 3,508 cells. The rows that serve the whole
+partition take most of them: the clock tree (1,122), the scan enable tree
+(670), the reset tree (472 more than synthesis), the tie cells (213 more)
+and the scan chains (198). The 35 spare clusters add 560 cells, and 424
+hold cells sit mostly at the SRAM inputs of the walk corrector and the
+window capture. With the fixes of design review cases D1 and D2 the
+partition synthesizes 480 more cells than in release 1.1.
 
-The top synthesizes to 18,364 cells, 5,864 over its estimate of 12,500.
-The output framer and the echo merger alone hold 13,060 cells and 3,790 of
-the top's 5,128 flops: the merger's record slots (976 flops) and window
-table (896), and the framer's skid and prefetch registers of both buffers
-(1,118). Layout adds 5,768 cells, which brings the top to 24,132 against
-its ceiling of 25,000. Of these, 3,611 are in the clock tree (1,527), the
-scan enable tree (904), the scan chains (621, of which 614 are hold cells)
-and the tie cells (559 more than synthesis). The output framer gains the
-473 hold cells at the inputs of its two SRAMs, and the echo merger 477
-buffers and 68 hold cells. The closure stage added five of the top's hold
-cells (four in the echo merger, one in a scan chain) and 65 of its antenna
-diodes (run record "Closure ECO on the routed top").
+The top synthesizes to 18,803 cells, 6,303 over its estimate of 12,500.
+The output framer and the echo merger alone hold 13,585 cells and 3,855 of
+the top's 5,193 flops: the merger's record slots and window table, and the
+framer's skid and prefetch registers of both buffers. Layout adds 6,207
+cells, which brings the top to 25,010, over its ceiling of 25,000 by 10.
+Of these, 3,038 are in the clock tree (1,530), the scan enable tree (943)
+and the scan chains (565, of which 556 are hold cells), 562 are tie cells
+and 504 are the 63 spare clusters. The output framer gains the 465 hold
+cells at the inputs of its two SRAMs, and the echo merger 389 buffers.
 
 The clock tree's gates are the tree builder's dummy loads, inverters that
-drive nothing and even out the load of short branches (236 in the
-partition and 132 at the top). Most tie cells hold the reset pins of flops
+drive nothing and even out the load of short branches (210 in the
+partition and 150 at the top). Most tie cells hold the reset pins of flops
 without a reset, up to eight pins to a tie cell, because the kit has no
-flop without a reset pin. The locked ceilings of 32,000 cells per
-partition and 25,000 at the top hold.
+flop without a reset pin. The locked ceiling of 32,000 cells per
+partition holds, and the top's ceiling of 25,000 is missed by 10 cells,
+which the pending list gives.
 
 No row of the tables is logic without a function, so the RTL stays frozen
 for size. The tables count cells by unit and do not show whether a

@@ -38,6 +38,15 @@ echo_channel  Stable GDS, record            sign-off   +0.209   0.00          +0
 echo_engine   Stable GDS, record            sign-off   +0.163   0.00          +0.083    --            0      548,136
 echo_channel  Spare cells, first layout     routed     -0.234   not measured  +0.030    not measured  0      not measured
 echo_engine   Spare cells, first layout     routed     -0.154   not measured  +0.035    not measured  0      not measured
+echo_channel  RTL fixes D1 and D2           routed     +0.142   0.00          +0.081    0             0      454,306
+echo_channel  RTL fixes D1 and D2           sign-off   +0.176   0.00          +0.072    --            0      454,306
+echo_engine   RTL fixes, before upsize      routed     -0.164   -0.59         +0.081    0             0      558,842
+echo_engine   Upsize, buffers only          routed     -0.030   -0.03         +0.081    0             0      --
+echo_engine   Upsize                        routed     +0.278   0.00          +0.081    0             0      --
+echo_engine   Upsize, clock slew miss       sign-off   +0.278   0.00          +0.081    --            0      559,010
+echo_engine   Six spare clocks moved        routed     +0.278   0.00          -0.083    0             0      --
+echo_engine   One spare clock moved         routed     +0.278   0.00          +0.081    0             0      559,015
+echo_engine   One spare clock moved         sign-off   +0.278   0.00          +0.081    --            0      559,015
 ============  ============================  =========  =======  ============  ========  ============  =====  ============
 
 The first row and the top's first two rows ran on earlier revisions of the
@@ -69,7 +78,10 @@ no closure stage, built from an empty build folder (run record "Release
 1.2: first layout of both levels with spare cells and the shared closure
 rules"). Their WNS and hold come from the flow's final report and their
 DRC count from the router. That record gives no TNS, overflow or area,
-and no sign-off run was made on the layout.
+and no sign-off run was made on the layout. The rows from "RTL fixes D1 and D2" on are
+release 1.2 (run record "Release 1.2: both levels laid out again with the
+RTL fixes"); their sign-off rows are the record runs, the top's DRC count
+there without the kit's extra rules.
 ``runs/signoff.csv`` holds the figures of the passing sign-off runs, as
 ``signoff run --record`` wrote them. The run record "The top's timing views against flat
 timing" covers a run that wrote only the top's views of the release
