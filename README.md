@@ -140,6 +140,7 @@ where they are misses):
 | `scripts/` | The project's own checks, the floorplan check, the report generators and the picture script |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
+| `eco/` | Scripts of earlier releases that the current flow no longer runs, with the commit at which each runs |
 
 ## Tools
 
